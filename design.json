@@ -17,6 +17,8 @@
     "rtl/clock_mux.sv",
     "rtl/event_counters.sv",
     "rtl/flit_writer.sv",
+    "rtl/release_select.sv",
+    "rtl/release_merge.sv",
     "rtl/release_stage.sv",
     "rtl/retx_sender.sv",
     "rtl/rob_bank.sv",

@@ -47,16 +47,43 @@ module release_stage (
     out_erasure <= release_erasure;
   end
 
+  // sample bits of each bank row
+  logic [3:0][1023:0] rows;
+  logic [3:0][927:0]  row_samples;
+
+  assign rows = {row_data_3, row_data_2, row_data_1, row_data_0};
+
+  for (genvar m = 0; m < 4; m++) begin : g_row
+    for (genvar k = 0; k < 116; k++) begin : g_sample
+      localparam int BIT = sample_bit(k);
+      assign row_samples[m][8*k +: 8] = rows[m][BIT +: 8];
+    end
+  end
+
   // bank select, an erasure selects no bank and leaves zeros
+  // The banks are merged one after another, bank 0 first, so that a single
+  // 928-bit bus runs east over the SRAM band. Synthesis keeps each stage as
+  // a module of its own, so the chain is not rebalanced into a tree.
+  logic [3:0][927:0] bus;
+
+  release_select u_select_0 (
+    .samples (row_samples[0]),
+    .select  (select[0]),
+    .bus_out (bus[0])
+  );
+
+  for (genvar m = 1; m < 4; m++) begin : g_merge
+    release_merge u_merge (
+      .bus_in  (bus[m-1]),
+      .samples (row_samples[m]),
+      .select  (select[m]),
+      .bus_out (bus[m])
+    );
+  end
+
   logic [927:0] samples;
 
-  for (genvar k = 0; k < 116; k++) begin : g_sample
-    localparam int BIT = sample_bit(k);
-    assign samples[8*k +: 8] = ({8{select[0]}} & row_data_0[BIT +: 8])
-                             | ({8{select[1]}} & row_data_1[BIT +: 8])
-                             | ({8{select[2]}} & row_data_2[BIT +: 8])
-                             | ({8{select[3]}} & row_data_3[BIT +: 8]);
-  end
+  assign samples = bus[3];
 
   // output register
   logic block_clk;

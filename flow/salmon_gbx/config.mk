@@ -32,4 +32,6 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
+# the release chain stays one stage a bank (see release_stage.sv)
+export SYNTH_KEEP_MODULES = release_select release_merge
 export ABC_CLOCK_PERIOD_IN_PS = 888.89

@@ -237,7 +237,7 @@ module tracker #(
         end
       end
       release_now <= release_next;
-      if (release_now || !later_now) begin
+      if (release_now || !later_now || !head_sync) begin
         turn_count <= 8'd0;
       end else if (turn_count != 8'hFF) begin
         turn_count <= turn_count + 8'd1;

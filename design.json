@@ -120,7 +120,8 @@
       "+test=enable",
       "+test=resets",
       "+test=axil",
-      "+test=header"
+      "+test=header",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps"
   },

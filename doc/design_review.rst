@@ -63,7 +63,7 @@ First review
      - minor
      - Ten chains per partition (nine on rxclk, one on core_clk), 48 at the top.
      - floorplan and scan target script, scan shift simulation
-     - Built in the flow. Scan shift simulation not yet run
+     - Built in the flow. The scan shift simulation passes on the partition's final netlist (10 chains) and on the top's placed netlist (48 chains)
    * - R9
      - Bank 3 ended near x = 558, which left about 86 um of the east region for 943 pins.
      - minor
@@ -93,7 +93,7 @@ First review
      - minor
      - The falling-edge SDFL flops stand at the head of each rxclk chain.
      - scan shift simulation
-     - Built in the flow. Scan shift simulation not yet run
+     - Built in the flow. The scan shift simulation passes on the partition's final netlist (10 chains) and on the top's placed netlist (48 chains)
    * - R14
      - The first accepted flit set the head, so flits already in flight on the other modules fell behind it and were dropped, in about three starts out of four.
      - minor
@@ -154,7 +154,7 @@ Second review
 Model findings and open items
 -----------------------------
 
-The Murphi counterexamples are described in the protocol model. Their traces are not yet written as bench cases. The bench runs named below exercise the same rules with other traffic, not the model's traces.
+The Murphi counterexamples are described in the protocol model. The traces of the rules that the RTL implements are bench cases at full size, listed in the verification reference. L2 and L4 are not built in the RTL and have none.
 
 .. list-table::
    :header-rows: 1
@@ -167,27 +167,27 @@ The Murphi counterexamples are described in the protocol model. Their traces are
    * - L1
      - Requests cover the window and the guard (d from 0 to 255). Built.
      - Murphi model link.m, bench run rxstop
-     - Built. Trace not yet a bench case
+     - Built. Trace is a bench case in run rxstop
    * - L2
      - The model moves a module's expected number on when the head releases it. The RTL leaves the expected number in place and takes gap requests from the head. A module enabled with no flits for more than 2,047 numbers then has its gaps unrequested until the numbers come round.
      - Murphi model link.m
-     - Open. Trace not yet a bench case
+     - Open. Not built, no bench case
    * - L3
      - The PHY ignores requests for numbers it has not sent or no longer holds. A requirement on the PHY (integration notes), kept by the bench's sender model.
      - Murphi model link.m, bench run errors
-     - Built in the bench's sender. Trace not yet a bench case
+     - Built in the bench's sender. Trace is a bench case in run errors
    * - L4
      - The model requests every missing number of the module from the head up to its expected number on a lane 0 failure. The RTL requests the oldest missing number and the expected number only, so a retransmission that fails on lane 0 while an older number of its module is missing for good is erased.
      - Murphi model link.m
-     - Open. Not built, trace not yet a bench case
+     - Open. Not built, no bench case
    * - L5
      - Only window and guard flits move or load an expected number, behind-class flits never. Built.
      - Murphi model link.m, bench run resets
-     - Built. Trace not yet a bench case
+     - Built. Trace is a bench case in run resets
    * - P1
      - hf_valid is never high in two consecutive core cycles, so a writer that holds its row never meets a new half-flit. A half-flit arriving in a hold cycle would be dropped and counted.
      - Murphi model tracker_pipeline.m, bench run race
-     - Built. Trace not yet a bench case
+     - Built. Trace is a bench case in run race
    * - P2
      - The window check uses the head after the cycle's release (R3). Built.
      - Murphi model tracker_pipeline.m, bench run race

@@ -10,4 +10,5 @@ salmon-gbx is a die-to-die ADC sample receiver in ASAP7. It takes the 8-bit samp
    interface
    protocol_model
    integration
+   verification
    design_review

@@ -169,7 +169,7 @@ The interface specification does not state these points. The models take them as
 Counterexamples and rule changes
 --------------------------------
 
-Each case is reproduced by setting its rule option to false at the top of its model. Traces are given at model size, where the guard starts 5 past the head. The Test column names the bench run that exercises the rule at full size. None of the traces below is yet written as a bench case.
+Each case is reproduced by setting its rule option to false at the top of its model. Traces are given at model size, where the guard starts 5 past the head. The Test column names the bench run that exercises the rule at full size. The traces of L1, L3, L5 and P1 are bench cases in those runs (see the verification reference). L2 and L4 are not built in the RTL and have no bench case.
 
 .. list-table::
    :header-rows: 1

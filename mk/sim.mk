@@ -3,7 +3,7 @@
 SIM_DIR ?= build/sim
 SIM_JOBS ?= 3
 SIM_PERIOD_NS ?= 0.88889
-SIM_TESTS ?= workload latency skew errors rxstop race enable resets axil header
+SIM_TESTS ?= workload latency skew errors rxstop race enable resets axil header counters
 
 SIM_RTL = $(sort $(wildcard rtl/*.sv)) rtl/sim/fakeram7_64x256.sv
 SIM_CELLS = tb/cells/ICGx1_ASAP7_75t_R.sv

@@ -136,7 +136,9 @@ module salmon_checker (
     verdict = request_verdict(s, core_cycle, chk_identified && !chk_resync, chk_last + 12'd1, $realtime);
     if (verdict != "")
       report_error(verdict);
-    if (!ignore_request[s] && sent[s])
+    if (ignore_first[s])
+      ignore_first[s] = 0;
+    else if (!ignore_request[s] && sent[s])
       queue_retx(s);
   endfunction
 

@@ -26,6 +26,15 @@ module salmon_gbx_tb;
   logic dsp_erasure;
   logic [47:0] scan_out;
 
+  // In scan mode rx_valid is held low, and the AXI master runs on the clock of its slave.
+  logic scan_mode = 1'b0;
+  bit scan_stop = 0;
+  logic [3:0] rx_valid_pins;
+  logic axil_clock;
+
+  assign rx_valid_pins = rx_valid & {4{~scan_mode}};
+  assign axil_clock = scan_mode ? scan_clk : cfg_clk;
+
   // AXI4-Lite
   logic s_axil_awvalid;
   logic s_axil_awready;
@@ -53,19 +62,19 @@ module salmon_gbx_tb;
     .phy0_rxclk     (rxclk[0]),
     .phy0_rst_n     (phy_rst_n[0]),
     .phy0_rx_data   (rx_data[0]),
-    .phy0_rx_valid  (rx_valid[0]),
+    .phy0_rx_valid  (rx_valid_pins[0]),
     .phy1_rxclk     (rxclk[1]),
     .phy1_rst_n     (phy_rst_n[1]),
     .phy1_rx_data   (rx_data[1]),
-    .phy1_rx_valid  (rx_valid[1]),
+    .phy1_rx_valid  (rx_valid_pins[1]),
     .phy2_rxclk     (rxclk[2]),
     .phy2_rst_n     (phy_rst_n[2]),
     .phy2_rx_data   (rx_data[2]),
-    .phy2_rx_valid  (rx_valid[2]),
+    .phy2_rx_valid  (rx_valid_pins[2]),
     .phy3_rxclk     (rxclk[3]),
     .phy3_rst_n     (phy_rst_n[3]),
     .phy3_rx_data   (rx_data[3]),
-    .phy3_rx_valid  (rx_valid[3]),
+    .phy3_rx_valid  (rx_valid_pins[3]),
     .retx_valid     (retx_valid),
     .retx_seq       (retx_seq),
     .dsp_block      (dsp_block),
@@ -89,7 +98,7 @@ module salmon_gbx_tb;
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .scan_clk       (scan_clk),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_en        (1'b0),
     .scan_in        (48'd0),
     .scan_out       (scan_out)
@@ -101,7 +110,7 @@ module salmon_gbx_tb;
   salmon_phy_model u_phy_3 (.index(3), .rxclk(rxclk[3]), .rx_data(rx_data[3]), .rx_valid(rx_valid[3]));
 
   salmon_axil_master u_axil (
-    .cfg_clk   (cfg_clk),
+    .cfg_clk   (axil_clock),
     .cfg_rst_n (cfg_rst_n),
     .awvalid   (s_axil_awvalid),
     .awready   (s_axil_awready),
@@ -161,7 +170,8 @@ module salmon_gbx_tb;
     wait (clocks_running);
     forever begin
       #5.0;
-      scan_clk = ~scan_clk;
+      if (!scan_stop || scan_clk)
+        scan_clk = ~scan_clk;
     end
   end
 
@@ -211,6 +221,27 @@ module salmon_gbx_tb;
     if (!(sent[s] && release_cycle[s] >= 0))
       report_error($sformatf("%s: number %0d not released within %0.0f ns (last %0d)", what, s, timeout_ns, chk_last));
   endtask
+
+  // released as data or erasure, sent or not
+  task automatic wait_out(seq_t s, real timeout_ns, string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (release_cycle[s] < 0 && $realtime < deadline)
+      #1.0;
+    if (release_cycle[s] < 0)
+      report_error($sformatf("%s: number %0d not released within %0.0f ns (last %0d)", what, s, timeout_ns, chk_last));
+  endtask
+
+  function automatic longint cycle_at(real t);
+    return core_cycle - longint'($floor((core_edge_ns - t) / period_ns + 0.5));
+  endfunction
+
+  function automatic longint request_cycle(seq_t s, longint after);
+    foreach (request_log[i])
+      if (request_log[i].seq == s && request_log[i].cycle >= after)
+        return request_log[i].cycle;
+    return -1;
+  endfunction
 
   task automatic wait_identified(real timeout_ns);
     real deadline;
@@ -357,6 +388,15 @@ module salmon_gbx_tb;
     end
   endfunction
 
+  // stray flit with no record
+  task automatic send_stray(seq_t s);
+    send_on(s[1:0], s, $realtime + 6.0);
+    special_foreign[s[1:0]] = 1;
+    while (special_pending[s[1:0]])
+      #1.0;
+    run_ns(30.0);
+  endtask
+
   // a flit sent on another module than its own is foreign there and leaves no record
   function automatic void send_on(int m, seq_t s, real first_word_ns);
     special_foreign[m] = m != int'(s[1:0]);
@@ -391,9 +431,11 @@ module salmon_gbx_tb;
   endtask
 
   // after a head restart, the sequence is strict again once a number sent from now on is out
+  // The mark is ahead of every sender, so a record it holds is from an earlier pass through the numbers.
   task automatic settle_resync();
     seq_t mark;
     mark = furthest_next() + 12'd4;
+    forget(mark, 1);
     wait_released(mark, 2000.0, "restart");
     run_ns(20.0);
     chk_resync = 0;
@@ -592,6 +634,7 @@ module salmon_gbx_tb;
     case (name)
       "enable": watchdog_ns = 40000.0;
       "race": watchdog_ns = 30000.0;
+      "counters": watchdog_ns = 150000.0;
       default: watchdog_ns = 20000.0;
     endcase
   endfunction
@@ -697,12 +740,81 @@ module salmon_gbx_tb;
     expect_range(CNT_DROPPED, 0, 40);
     expect_range(CNT_GAPS, 0, 40);
     checkpoint("skew beyond depth");
+
+    // new skews while locked, lane 0 a full depth ahead
+    // The link carries only markers and idle flits meanwhile, because a lane that slips by a whole flit
+    // still passes its own CRC.
+    drain();
+    set_all_modules(EXPECT_EITHER, 0, 1, 0);
+    chk_resync = 1;
+    for (int l = 0; l < LANES; l++) begin
+      phy_skew[0][l] = l == 0 ? 0 : DESKEW_DEPTH;
+      phy_skew[1][l] = l == 0 ? 0 : DESKEW_DEPTH;
+      phy_skew[2][l] = l == 0 ? 0 : (l == 7 ? DESKEW_DEPTH : 1 + l % 3);
+      phy_skew[3][l] = l == 0 ? 0 : (l == 4 ? DESKEW_DEPTH : 1);
+    end
+    run_ns(150.0);
+    reg_read(REG_STATUS, status);
+    if (status[3:0] != 4'h0)
+      report_error($sformatf("STATUS %h, a module kept its alignment after its lane skews changed", status));
+    wait_status(32'h0FF, 32'h0FF, 1500.0, "realignment after new skews");
+    run_ns(20.0);
+    set_all_modules(EXPECT_DATA, 1, 0, 0);
+    resume();
+    settle_resync();
+    for (int m = 0; m < 4; m++)
+      expect_range(CNT_REALIGN + m, 1, 2);
+    expect_range(CNT_DROPPED, 0, 4);
+    expect_requests(0, 0);
+    checkpoint("new skews");
+
+    // rx_valid low at full skew
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      for (int m = 0; m < 4; m++) begin
+        phy_bubbles[m] = 1 + (m + k) % 2;
+        run_ns(5.0 + real'(m));
+      end
+      run_ns(20.0);
+    end
+    run_ns(200.0);
+    expect_requests(0, 0);
+    checkpoint("valid low at full skew");
+
+    // skews changed while disabled
+    // A fresh search over equal skews never fails, so REALIGN must not move.
+    drain();
+    set_all_modules(EXPECT_EITHER, 0, 1, 0);
+    chk_resync = 1;
+    reg_write(REG_LANE_ENABLE, 32'h0000_0000);
+    run_ns(50.0);
+    for (int m = 0; m < 4; m++)
+      for (int l = 0; l < LANES; l++)
+        phy_skew[m][l] = m;
+    run_ns(50.0);
+    reg_write(REG_LANE_ENABLE, 32'hFFFF_FFFF);
+    wait_status(32'h0FF, 32'h0FF, 1000.0, "fresh search after new skews");
+    run_ns(20.0);
+    set_all_modules(EXPECT_DATA, 1, 0, 0);
+    resume();
+    settle_resync();
+    for (int m = 0; m < 4; m++)
+      expect_range(CNT_REALIGN + m, 0, 0);
+    expect_range(CNT_DROPPED, 0, 4);
+    expect_requests(0, 0);
+    checkpoint("skews changed while disabled");
   endtask
 
   // damaged, lost and late flits
   task automatic test_errors();
     seq_t s;
+    seq_t h;
     seq_t first;
+    int waiting;
+    int searched;
+    longint first_cycle;
+    longint request_at;
+    int worst;
     int overflow_total;
     int values [COUNTERS];
     longint span_first;
@@ -729,6 +841,55 @@ module salmon_gbx_tb;
     run_ns(150.0);
     expect_requests(4, 5);
     checkpoint("damaged retransmissions");
+
+    // lane 0 failure before the expected number is sent
+    drain();
+    s = chk_last + 12'd1;
+    lost[s] = 1;
+    add_damage(s, 1, 0, 3, 32'h0000_0400);
+    phy_limit = s + 12'd4;
+    first_cycle = core_cycle;
+    wait_released(s, 600.0, "retransmission after a lane 0 failure");
+    request_at = request_cycle(s + 12'd8, first_cycle);
+    if (request_at < 0)
+      report_error($sformatf("expected number %0d not requested after a lane 0 failure", s + 12'd8));
+    if (sent[s + 12'd8])
+      report_error($sformatf("number %0d sent before the end of the case", s + 12'd8));
+    resume();
+    run_ns(100.0);
+    expect_requests(3, 3);
+    expect_range(CNT_GAPS, 1, 1);
+    checkpoint("request for a number not yet sent");
+
+    // expected number beyond the guard
+    drain();
+    h = chk_last + 12'd1;
+    s = h + 12'd252 + 12'((2 - int'(h[1:0]) + 4) % 4);
+    first = h + 12'((2 - int'(h[1:0]) + 4) % 4);
+    ignore_request[s] = 1;
+    plan(s, EXPECT_ERASURE);
+    allow_requests(2, 1000.0);
+    add_damage(s, 0, 3, 2, 32'h0000_2000);
+    send_at(s, $realtime + 6.0);
+    run_ns(150.0);
+    add_damage(s + 12'd4, 0, 0, 0, 32'h0000_0080);
+    first_cycle = core_cycle;
+    send_at(s + 12'd4, $realtime + 6.0);
+    run_ns(60.0);
+    request_at = request_cycle(first, first_cycle);
+    if (request_at < 0)
+      report_error($sformatf("lane 0 failure with the expected number beyond the guard: %0d not requested", first));
+    foreach (request_log[i])
+      if (request_log[i].cycle >= first_cycle && request_log[i].seq != first)
+        report_error($sformatf("lane 0 failure with the expected number beyond the guard: %0d requested",
+                               request_log[i].seq));
+    resume();
+    wait_released(s + 12'd8, 1500.0, "flit after the expected number beyond the guard");
+    run_ns(100.0);
+    expect_requests(60, 80);
+    expect_range(CNT_GAPS, 2, 3);
+    expect_range(CNT_DROPPED, 0, 4);
+    checkpoint("expected number beyond the guard");
 
     // a lost flit and a gap of three
     lost[ahead(0, 3)] = 1;
@@ -810,10 +971,68 @@ module salmon_gbx_tb;
     expect_range(CNT_GAPS, 1, 1);
     checkpoint("gap of five");
 
-    // words with rx_valid low
-    phy_bubbles[1] = 3;
-    run_ns(37.0);
-    phy_bubbles[2] = 1;
+    // lane 0 search over later rows
+    for (int trial = 0; trial < 2; trial++) begin
+      /*verilator unroll_disable*/
+      waiting = 3 * (1 - trial);
+      h = ahead(waiting, 4);
+      lost[h] = 1;
+      ignore_request[h] = 1;
+      plan(h, EXPECT_ERASURE);
+      searched = 0;
+      for (int m = 0; m < 4; m++) begin
+        if (m == waiting || (trial == 1 && m != 3))
+          continue;
+        s = h + 12'd12 + 12'((m - int'(h[1:0]) + 4) % 4);
+        lost[s] = 1;
+        ignore_first[s] = 1;
+        add_damage(s + 12'd16, 0, 0, 1 + m % 3, 32'h0000_0010 << m);
+        searched++;
+      end
+      wait_out(h, 800.0, "number waiting for the search");
+      run_ns(200.0);
+      expect_requests(1 + 3 * searched, 1 + 4 * searched);
+      expect_range(CNT_GAPS, 1 + 2 * searched, 1 + 2 * searched);
+      expect_range(CNT_DROPPED, 0, searched);
+      checkpoint($sformatf("lane 0 search, trial %0d", trial));
+    end
+
+    // requests in the group after the head
+    h = furthest_next() + 12'd8;
+    h = h + 12'((15 - int'(h[3:0]) + 16) % 16);
+    lost[h] = 1;
+    ignore_request[h] = 1;
+    plan(h, EXPECT_ERASURE);
+    for (int k = 1; k < 16; k++)
+      lost[h + 12'(k)] = 1;
+    wait_released(h + 12'd16, 600.0, "first number after the lost group");
+    worst = 0;
+    for (int k = 1; k < 16; k++) begin
+      s = h + 12'(k);
+      first_cycle = cycle_at(last_word_ns[s + 12'(4 * ((19 - k) / 4))]);
+      request_at = request_cycle(s, first_cycle);
+      if (request_at < 0 || request_at - first_cycle > 60)
+        report_error($sformatf("request for %0d sent %0d cycles after the last word of the flit that shows its loss",
+                               s, request_at - first_cycle));
+      else if (request_at - first_cycle > worst)
+        worst = int'(request_at - first_cycle);
+    end
+    $display("%0.3f ns: requests of the group behind the head out within %0d cycles", $realtime, worst);
+    wait_out(h, 800.0, "waiting head");
+    run_ns(150.0);
+    expect_requests(16, 16);
+    expect_range(CNT_GAPS, 4, 4);
+    checkpoint("requests in the next group");
+
+    // rx_valid low on every module
+    for (int k = 0; k < 3; k++) begin
+      /*verilator unroll_disable*/
+      for (int m = 0; m < 4; m++) begin
+        phy_bubbles[m] = 1 + (m + k) % 3;
+        run_ns(7.0 + real'(m));
+      end
+      run_ns(30.0);
+    end
     run_ns(100.0);
     expect_requests(0, 0);
     checkpoint("valid low");
@@ -846,10 +1065,58 @@ module salmon_gbx_tb;
       report_error("no overflow counted while core_clk was held");
   endtask
 
+  // one flit held past a missing head on a quiet link
+  task automatic guard_case(int module_index, int distance, int damaged_lane, bit older, output int cycles);
+    seq_t h;
+    seq_t far;
+    seq_t near;
+    longint sent_cycle;
+    drain();
+    h = chk_last + 12'd1;
+    if (module_index >= 0)
+      distance = (older ? 252 : 240) + (module_index - int'(h[1:0]) + 4) % 4;
+    far = h + 12'(distance);
+    near = far - 12'd236;
+    forget(h, 300);
+    set_all_modules(EXPECT_EITHER, 0, 0, 0);
+    plan(far, EXPECT_DATA);
+    allow_requests(far[1:0], 600.0);
+    for (int k = 0; k < (distance > 240 ? distance - 239 : 1); k++)
+      skip_new[h + 12'(k)] = 1;
+    if (damaged_lane >= 0)
+      add_damage(far, 0, damaged_lane, 1, 32'h0004_0000);
+    sent_cycle = core_cycle;
+    send_at(far, $realtime + 6.0);
+    if (older) begin
+      plan(near, EXPECT_DATA);
+      while (special_pending[far[1:0]])
+        #0.5;
+      send_at(near, $realtime + 1.0);
+      wait_out(far - 12'd240, 800.0, "last number released by the guard");
+      cycles = int'(release_cycle[far - 12'd240] - cycle_at(last_word_ns[far]));
+    end else begin
+      wait_out(h, 800.0, "number before a guard flit");
+      cycles = int'(release_cycle[h] - cycle_at(last_word_ns[far]));
+    end
+    if (older)
+      $display("%0.3f ns: flit %0d past the head and an older one, %0d released %0d cycles after its last word",
+               $realtime, distance, far - 12'd240, cycles);
+    else
+      $display("%0.3f ns: flit %0d past the head, %0d released %0d cycles after its last word", $realtime, distance,
+               h, cycles);
+    if (damaged_lane >= 0 && request_cycle(far, sent_cycle) < 0)
+      report_error($sformatf("flit %0d past the head with lane %0d failed, not requested", distance, damaged_lane));
+    run_ns(90.0);
+    set_all_modules(EXPECT_DATA, 1, 0, 0);
+    resume();
+    wait_released(far, 1000.0, "guard flit");
+  endtask
+
   // one module's rxclk stops, then every PHY reset is held
   task automatic test_rxstop();
     int data_start;
     int erasure_start;
+    int cycles;
     seq_t s;
     bring_up(12'd2000, 20.0, 20.0, 20.0, 0);
     run_ns(200.0);
@@ -896,6 +1163,37 @@ module salmon_gbx_tb;
     for (int m = 0; m < 4; m++)
       expect_range(CNT_REALIGN + m, 0, 4);
     checkpoint("rxclk stop and PHY resets");
+
+    // guard release per bank, at 240 and 239, after a lane error
+    // An older flit of the same bank arriving during a guard release must not end it.
+    for (int m = 0; m < 4; m++) begin
+      /*verilator unroll_disable*/
+      guard_case(m, 0, -1, 0, cycles);
+      if (cycles > 20)
+        report_error($sformatf("guard flit on module %0d: head released after %0d cycles", m, cycles));
+      guard_case(m, 0, -1, 1, cycles);
+      if (cycles > 40)
+        report_error($sformatf("guard flit on module %0d with an older one behind it: guard ended after %0d cycles",
+                               m, cycles));
+    end
+    guard_case(-1, 240, -1, 0, cycles);
+    if (cycles > 20)
+      report_error($sformatf("guard flit 240 past the head: head released after %0d cycles", cycles));
+    guard_case(-1, 239, -1, 0, cycles);
+    if (cycles < TIMEOUT_CYCLES)
+      report_error($sformatf("flit 239 past the head: head released after %0d cycles, before its timer", cycles));
+    guard_case(-1, 245, 3, 0, cycles);
+    if (cycles > 20)
+      report_error($sformatf("retransmitted guard flit: head released after %0d cycles", cycles));
+    for (int m = 0; m < 4; m++)
+      allow_requests(m, 400.0);
+    expect_range(CNT_GAPS, 0, 40);
+    expect_range(CNT_DROPPED, 0, 10);
+    expect_range(CNT_CRC + 0, 0, 1);
+    expect_range(CNT_CRC + 1, 0, 1);
+    expect_range(CNT_CRC + 2, 0, 1);
+    expect_range(CNT_CRC + 3, 0, 1);
+    checkpoint("guard");
   endtask
 
   // the time from a flit's last word at the pins to its block, as seen here
@@ -1012,12 +1310,104 @@ module salmon_gbx_tb;
     run_ns(300.0);
     expect_range(CNT_GAPS, 9, 30);
     checkpoint("flit 255 past the head");
+
+    // core_clk held briefly
+    // Every elastic buffer restarts with several half-flits while the release reads a bank in every cycle.
+    for (int i = 0; i < 16; i++) begin
+      /*verilator unroll_disable*/
+      core_stop = 1;
+      run_ns(4.0 + 0.25 * real'(i % 12));
+      core_stop = 0;
+      run_ns(40.0 + 3.0 * real'(i));
+    end
+    run_ns(200.0);
+    expect_requests(0, 0);
+    checkpoint("core_clk held");
+
+    // new head after a jump, swept
+    for (int i = 0; i < 12; i++) begin
+      /*verilator unroll_disable*/
+      jump_during_turn(0.5 + 0.1 * real'(i));
+    end
+    for (int m = 0; m < 4; m++)
+      allow_requests(m, 100.0);
+    expect_range(CNT_JUMPS, 8, 24);
+    expect_range(CNT_DROPPED, 0, 100);
+    expect_range(CNT_GAPS, 0, 40);
+    expect_range(CNT_RETX, 0, 40);
+    expect_range(CNT_ERASURES, 0, 40);
+    checkpoint("jump in a turn");
   endtask
 
+
+  // A jump is confirmed about 200 cycles into a turn. The new head starts a turn of its own, so its flit,
+  // sent 60 ns later, still arrives in time.
+  task automatic jump_during_turn(real offset_ns);
+    seq_t h;
+    seq_t jump;
+    seq_t restart;
+    real start;
+    int erasures_before;
+    logic [31:0] status;
+    drain();
+    h = chk_last + 12'd1;
+    jump = h + 12'd1000;
+    jump = jump + 12'((4 - int'(jump[1:0])) % 4);
+    restart = jump + 12'd8 + 12'((3 - int'(jump[1:0]) + 4) % 4) + 12'd4;
+    forget(restart - 12'd8, 600);
+    set_all_modules(EXPECT_EITHER, 0, 0, 0);
+    allow_requests(int'(h[1:0] + 2'd1), 300.0);
+    plan(restart, EXPECT_DATA);
+    for (int k = 1; k <= 3; k++)
+      plan(restart - 12'(k), EXPECT_DATA);
+    chk_resync = 1;
+    start = $realtime + 8.0;
+    send_on(int'(h[1:0] + 2'd1), h + 12'd5, start);
+    while (special_pending[h[1:0] + 2'd1])
+      #0.5;
+    send_on(int'(jump[1:0]), jump, start + 140.0);
+    special_foreign[jump[1:0]] = 1;
+    while (special_pending[jump[1:0]])
+      #0.5;
+    send_on(int'(jump[1:0]) + 1, jump + 12'd1, start + 180.0);
+    special_foreign[jump[1:0] + 2'd1] = 1;
+    send_on(3, restart, start + 180.0 + offset_ns);
+    while (special_pending[jump[1:0] + 2'd1] || special_pending[3])
+      #0.5;
+    erasures_before = erasures_seen;
+    run_ns(40.0);
+    reg_read(REG_STATUS, status);
+    start_data(restart - 12'd3);
+    resume();
+    set_all_modules(EXPECT_DATA, 1, 0, 0);
+    if (status[8]) begin
+      wait_released(restart - 12'd3, 600.0, "new head after a jump in a turn");
+      if (release_erasure[restart - 12'd3] || erasures_seen - erasures_before > 1)
+        report_error($sformatf("new head %0d after a jump: %0d erasures before its flit, at most 1 expected",
+                               restart - 12'd3, erasures_seen - erasures_before));
+    end
+    if (status[8])
+      $display("%0.3f ns: jump in a turn, restart flit %0.1f ns after the confirming flit sets the head", $realtime,
+               offset_ns);
+    else
+      $display("%0.3f ns: jump in a turn, restart flit %0.1f ns after the confirming flit is not the first", $realtime,
+               offset_ns);
+    settle_resync();
+  endtask
+
+  // records of reused numbers
+  function automatic void forget(seq_t first, int count);
+    for (int k = 0; k < count; k++) begin
+      sent[first + 12'(k)] = 0;
+      release_cycle[first + 12'(k)] = -1;
+      release_erasure[first + 12'(k)] = 0;
+    end
+  endfunction
 
   // lane enables and a PHY reset in mid-traffic
   task automatic test_enable();
     seq_t s;
+    logic [31:0] status;
     bring_up(12'd500, 20.0, 20.0, 20.0, 0);
     run_ns(100.0);
 
@@ -1089,7 +1479,37 @@ module salmon_gbx_tb;
     for (int m = 0; m < 4; m++)
       expect_range(CNT_REALIGN + m, 0, 2);
     checkpoint("every module disabled");
+
+    // each lane alone disabled on every module
+    for (int l = 0; l < LANES; l++) begin
+      /*verilator unroll_disable*/
+      set_all_modules(EXPECT_EITHER, 0, 1, 0);
+      chk_resync = 1;
+      reg_write(REG_LANE_ENABLE, ~(32'h0101_0101 << l));
+      run_ns(40.0);
+      reg_read(REG_STATUS, status);
+      if (status[7:0] != 8'h00)
+        report_error($sformatf("lane %0d of every module disabled: STATUS %h", l, status));
+      reg_write(REG_LANE_ENABLE, 32'hFFFF_FFFF);
+      wait_status(32'h0FF, 32'h0FF, 1000.0, "realignment after a single lane");
+      run_ns(20.0);
+      set_all_modules(EXPECT_DATA, 1, 0, 0);
+      settle_resync();
+    end
+    expect_requests(0, 0);
+    expect_range(CNT_DROPPED, 0, 64);
+    for (int m = 0; m < 4; m++)
+      expect_range(CNT_REALIGN + m, 0, 16);
+    checkpoint("single lanes disabled");
   endtask
+
+  // damaged copy still to be sent
+  function automatic bit damaged_since(seq_t first);
+    foreach (damage_list[i])
+      if (seq_distance(first, damage_list[i].seq) < 2048)
+        return 1;
+    return 0;
+  endfunction
 
   task automatic core_reset_pulse(real length_ns);
     core_rst_n = 1'b0;
@@ -1105,6 +1525,7 @@ module salmon_gbx_tb;
     int k;
     int m;
     real offset;
+    seq_t s;
     bring_up(12'd200, 8.0, 8.0, 12.0, 1);
     run_ns(100.0);
 
@@ -1127,6 +1548,36 @@ module salmon_gbx_tb;
     expect_requests(0, 0);
     expect_range(CNT_DROPPED, 0, 12);
     checkpoint("core reset");
+
+    // flit from behind while unloaded
+    // Neither a lane 0 failure nor a flit from behind loads the expected number, so no gap follows.
+    set_all_modules(EXPECT_EITHER, 0, 1, 0);
+    chk_resync = 1;
+    s = phy_next_seq[0];
+    for (int i = 0; i < 28; i++)
+      add_damage(s + 12'(4 * i), 0, 0, 2, 32'h0000_0100);
+    core_reset_pulse(8.0);
+    run_ns(12.0);
+    set_module(1, EXPECT_DATA, 1, 1, 0);
+    set_module(2, EXPECT_DATA, 1, 1, 0);
+    set_module(3, EXPECT_DATA, 1, 1, 0);
+    wait_status(32'h100, 32'h100, 200.0, "head set after core reset");
+    send_on(0, chk_last - 12'd600 - 12'(chk_last[1:0]), $realtime + 4.0);
+    special_foreign[0] = 1;
+    while (special_pending[0])
+      #1.0;
+    run_ns(20.0);
+    if (!damaged_since(s))
+      report_error("flit from behind the head did not arrive among the failed flits of its module");
+    wait_released(s + 12'd112, 1500.0, "first good flit of module 0");
+    set_module(0, EXPECT_DATA, 1, 1, 0);
+    settle_resync();
+    set_all_modules(EXPECT_DATA, 1, 0, 0);
+    expect_requests(0, 0);
+    expect_range(CNT_GAPS, 0, 0);
+    expect_range(CNT_CRC, 10, 28);
+    expect_range(CNT_DROPPED, 1, 12);
+    checkpoint("flit from behind while unloaded");
 
     // core reset released at every phase of a flit
     set_all_modules(EXPECT_EITHER, 0, 1, 0);
@@ -1406,11 +1857,59 @@ module salmon_gbx_tb;
     resume();
     run_ns(100.0);
     checkpoint("after clearing all");
+
+    // scan_clk through every clock mux
+    add_damage(ahead(0, 3), 0, 2, 1, 32'h0000_0001);
+    run_ns(60.0);
+    drain();
+    set_all_modules(EXPECT_EITHER, 0, 1, 0);
+    chk_resync = 1;
+    scan_stop = 1;
+    wait (!scan_clk);
+    @(negedge cfg_clk);
+    core_stop = 1;
+    for (int m = 0; m < 4; m++)
+      phy_rx_stop[m] = 1;
+    run_ns(20.0);
+    scan_mode = 1'b1;
+    run_ns(5.0);
+    scan_stop = 0;
+    expect_reg(REG_ID, AXIL_ID_VALUE, "ID on scan_clk");
+    expect_reg(REG_CRC_ERRORS, 32'd1, "CRC_ERRORS_0 on scan_clk");
+    reg_write(REG_COUNTER_CLEAR, 32'h1 << CNT_CRC);
+    expect_reg(REG_CRC_ERRORS, 32'd0, "CRC_ERRORS_0 cleared on scan_clk");
+    reg_write(REG_LANE_ENABLE, 32'h0000_0000);
+    run_ns(150.0);
+    expect_reg(REG_STATUS, 32'h000, "every lane disabled on scan_clk");
+    reg_write(REG_LANE_ENABLE, 32'hFFFF_FFFF);
+    run_ns(100.0);
+    scan_stop = 1;
+    wait (!scan_clk);
+    run_ns(5.0);
+    scan_mode = 1'b0;
+    run_ns(5.0);
+    scan_stop = 0;
+    core_stop = 0;
+    for (int m = 0; m < 4; m++)
+      phy_rx_stop[m] = 0;
+    wait_status(32'h0FF, 32'h0FF, 1500.0, "realignment after scan mode");
+    run_ns(20.0);
+    set_all_modules(EXPECT_DATA, 1, 0, 0);
+    resume();
+    settle_resync();
+    base_counter[CNT_CRC] = 0;
+    expect_range(CNT_CRC, 0, 0);
+    for (int m = 0; m < 4; m++)
+      expect_range(CNT_REALIGN + m, 0, 2);
+    expect_range(CNT_DROPPED, 0, 8);
+    expect_requests(1, 1);
+    checkpoint("scan mode");
   endtask
 
   // header damage and marker patterns inside data
   task automatic test_header();
     seq_t s;
+    logic [31:0] dropped_before;
     pattern_after_lane[1] = 5;
     pattern_before_lane[1] = 2;
     pattern_before_every[1] = 3;
@@ -1435,6 +1934,33 @@ module salmon_gbx_tb;
     expect_range(CNT_DROPPED, 0, 0);
     expect_requests(0, 0);
     checkpoint("realignment among patterns");
+
+    // three marker words before every marker slot, on one lane of each module
+    // Lane 0 is left out, because marker word 0 there would be a marker header.
+    set_all_modules(EXPECT_EITHER, 0, 1, 0);
+    chk_resync = 1;
+    for (int m = 0; m < 4; m++) begin
+      pattern_after_lane[m] = -1;
+      pattern_before_lane[m] = LANES + (m == 0 ? 6 : m == 1 ? 2 : m == 2 ? 3 : 5);
+      pattern_before_every[m] = 1;
+    end
+    run_ns(150.0);
+    for (int m = 0; m < 4; m++) begin
+      marker_damage_lane[m] = 4;
+      marker_damage_count[m] = 1;
+    end
+    wait_status(32'h00F, 32'h000, 400.0, "every module leaves alignment");
+    wait_status(32'h0FF, 32'h0FF, 1500.0, "realignment beside partial markers");
+    run_ns(20.0);
+    set_all_modules(EXPECT_DATA, 1, 0, 0);
+    settle_resync();
+    for (int m = 0; m < 4; m++) begin
+      expect_range(CNT_REALIGN + m, 1, 1);
+      pattern_before_lane[m] = -1;
+    end
+    expect_range(CNT_DROPPED, 0, 8);
+    expect_requests(0, 0);
+    checkpoint("partial marker patterns");
 
     // a header bit error that would read as a jump
     add_damage(ahead(0, 3), 0, 0, 0, 32'h0000_0400);
@@ -1478,6 +2004,177 @@ module salmon_gbx_tb;
     expect_range(CNT_DROPPED, 1, 10);
     expect_requests(0, 0);
     checkpoint("sequence jump");
+
+    // jump confirmation distance
+    for (int side = 0; side < 2; side++) begin
+      /*verilator unroll_disable*/
+      drain();
+      s = chk_last + 12'd1000;
+      send_stray(s);
+      if (side == 0) begin
+        send_stray(s + 12'd17);
+        send_stray(s);
+        expect_reg(REG_STATUS, 32'h1FF, "jump candidates 17 apart");
+        expect_reg(REG_JUMPS, 32'(base_counter[CNT_JUMPS]), "jump candidates 17 apart");
+        send_stray(s + 12'd16);
+      end else begin
+        send_stray(s - 12'd16);
+      end
+      set_all_modules(EXPECT_EITHER, 0, 1, 0);
+      chk_resync = 1;
+      expect_reg(REG_STATUS, 32'h0FF, "head after a confirmed jump");
+      resume();
+      set_all_modules(EXPECT_DATA, 1, 0, 0);
+      settle_resync();
+      expect_range(CNT_JUMPS, 1, 1);
+      expect_range(CNT_DROPPED, side == 0 ? 4 : 2, side == 0 ? 8 : 6);
+      expect_requests(0, 0);
+      checkpoint(side == 0 ? "jump confirmed 16 above" : "jump confirmed 16 below");
+    end
+
+    // reserved and idle headers
+    for (int kind = 0; kind < 2; kind++) begin
+      /*verilator unroll_disable*/
+      for (int m = 0; m < 4; m++) begin
+        special_kind[m] = kind == 0 ? TYPE_RESERVED : TYPE_IDLE;
+        send_on(m, ahead(m, 3), $realtime + 6.0);
+      end
+      run_ns(60.0);
+      for (int m = 0; m < 4; m++)
+        if (special_pending[m])
+          report_error($sformatf("typed flit on module %0d not sent", m));
+    end
+    run_ns(100.0);
+    expect_requests(0, 0);
+    checkpoint("reserved and idle headers");
+
+    // lane disabled inside a flit
+    // The partial flit must not come back joined to an idle flit after the realignment.
+    for (int trial = 0; trial < 6; trial++) begin
+      /*verilator unroll_disable*/
+      set_all_modules(EXPECT_EITHER, 0, 1, 0);
+      chk_resync = 1;
+      @(posedge rxclk[0]);
+      while (u_phy_0.word != 1)
+        @(posedge rxclk[0]);
+      #(0.3 + 0.7 * real'(trial));
+      reg_write(REG_LANE_ENABLE, 32'hFEFE_FEFE);
+      for (int m = 0; m < 4; m++)
+        phy_send_data[m] = 0;
+      retx_queue.delete();
+      run_ns(40.0);
+      reg_read(REG_DROPPED, dropped_before);
+      reg_write(REG_LANE_ENABLE, 32'hFFFF_FFFF);
+      wait_status(32'h0FF, 32'h0FF, 1000.0, "realignment with idle flits");
+      run_ns(150.0);
+      expect_reg(REG_STATUS, 32'h0FF, "idle flits after realignment");
+      expect_reg(REG_DROPPED, dropped_before, "idle flits after realignment");
+      start_data((furthest_next() + 12'd8) & 12'hFFC);
+      run_ns(20.0);
+      set_all_modules(EXPECT_DATA, 1, 0, 0);
+      settle_resync();
+    end
+    expect_range(CNT_DROPPED, 0, 60);
+    for (int m = 0; m < 4; m++)
+      expect_range(CNT_REALIGN + m, 0, 12);
+    expect_requests(0, 0);
+    checkpoint("lane disabled in a flit");
+  endtask
+
+  // clears and saturation
+  task automatic test_counters();
+    logic [31:0] data;
+    int values [COUNTERS];
+    int last;
+    int expected;
+    int base_seen;
+    bit saturated;
+    bit lost_seen;
+    bit counted_seen;
+    longint edge_cycle;
+    seq_t s;
+    bring_up(12'd600, 20.0, 20.0, 20.0, 0);
+
+    // clear against requests
+    // A request in the cycle that ends at the clearing edge is lost, and one in the next cycle is counted.
+    lost_seen = 0;
+    counted_seen = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      /*verilator unroll_disable*/
+      for (int m = 0; m < 4; m++)
+        for (int k = 0; k < 5; k++)
+          lost[ahead(m, 4 + k)] = 1;
+      base_seen = requests_seen;
+      wait (requests_seen > base_seen);
+      repeat (trial % 4)
+        @(posedge cfg_clk);
+      reg_write(REG_COUNTER_CLEAR, 32'h1 << CNT_RETX);
+      edge_cycle = cycle_at(u_axil.aw_time_ns > u_axil.w_time_ns ? u_axil.aw_time_ns : u_axil.w_time_ns);
+      drain();
+      expected = 0;
+      foreach (request_log[i]) begin
+        if (request_log[i].cycle > edge_cycle)
+          expected++;
+        if (request_log[i].cycle == edge_cycle)
+          lost_seen = 1;
+        if (request_log[i].cycle == edge_cycle + 1)
+          counted_seen = 1;
+      end
+      reg_read(REG_RETX_REQUESTS, data);
+      if (data != 32'(expected))
+        report_error($sformatf("RETX_REQUESTS reads %0d after a clear in the middle of a burst, %0d expected", data,
+                               expected));
+      read_counters(values);
+      for (int n = 0; n < COUNTERS; n++)
+        base_counter[n] = values[n];
+      take_bench_base();
+      clear_expectations();
+      resume();
+      run_ns(40.0);
+    end
+    if (!lost_seen || !counted_seen)
+      report_error("no clear met a request in the cycle of its edge and in the next one");
+    checkpoint("clear against requests");
+
+    // DROPPED to saturation
+    drain();
+    for (int m = 0; m < 4; m++) begin
+      s = chk_last - 12'd1000 - 12'(chk_last[1:0]) + 12'(m);
+      replay_flit[m] = data_flit(s, golden[s]);
+      phy_replay[m] = 1;
+    end
+    last = 0;
+    saturated = 0;
+    for (int i = 0; i < 40; i++) begin
+      /*verilator unroll_disable*/
+      run_ns(i == 0 ? 64000.0 : 1000.0);
+      reg_read(REG_DROPPED, data);
+      $display("%0.3f ns: DROPPED %0d", $realtime, data);
+      if (data < 32'(last))
+        report_error($sformatf("DROPPED fell from %0d to %0d", last, data));
+      if (saturated && data != 32'h0000_FFFF)
+        report_error($sformatf("DROPPED reads %h after it read FFFF", data));
+      if (saturated)
+        break;
+      saturated = data == 32'h0000_FFFF;
+      last = int'(data);
+    end
+    if (!saturated)
+      report_error("DROPPED did not saturate");
+    for (int m = 0; m < 4; m++)
+      phy_replay[m] = 0;
+    read_counters(values);
+    for (int n = 0; n < COUNTERS; n++)
+      if (n != CNT_DROPPED && values[n] != base_counter[n])
+        report_error($sformatf("counter %0d moved by %0d while DROPPED saturated", n, values[n] - base_counter[n]));
+    reg_write(REG_COUNTER_CLEAR, 32'h1 << CNT_DROPPED);
+    expect_reg(REG_DROPPED, 32'h0, "DROPPED cleared after saturation");
+    base_counter[CNT_DROPPED] = 0;
+    take_bench_base();
+    resume();
+    run_ns(200.0);
+    expect_requests(0, 0);
+    checkpoint("after saturation");
   endtask
 
   initial begin : main
@@ -1513,6 +2210,7 @@ module salmon_gbx_tb;
       "resets": test_resets();
       "axil": test_axil();
       "header": test_header();
+      "counters": test_counters();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -115,6 +115,7 @@ module salmon_phy_model (
     far = s + 12'd2048;
     lost[far] = 0;
     ignore_request[far] = 0;
+    ignore_first[far] = 0;
     skip_new[far] = 0;
     marker_lane[far] = -1;
     attempts[s] = 0;
@@ -134,17 +135,24 @@ module salmon_phy_model (
         current[1][marker_damage_lane[m]] ^= 32'h0001_0000;
         marker_damage_count[m]--;
       end
+    end else if (phy_replay[m]) begin
+      current = replay_flit[m];
     end else if (special_armed[m] && slot == special_slot[m]) begin
       special_armed[m] = 0;
       special_pending[m] = 0;
       special_sent_ns[m] = edge_ns;
       s = special_seq[m];
-      if (!sent[s] && !special_foreign[m]) begin
-        start_record(s);
-        skip_new[s] = 1;
+      if (special_kind[m] != TYPE_DATA) begin
+        current = typed_flit(s, special_kind[m]);
+        special_kind[m] = TYPE_DATA;
+      end else begin
+        if (!sent[s] && !special_foreign[m]) begin
+          start_record(s);
+          skip_new[s] = 1;
+        end
+        send_data(s, edge_ns);
       end
       special_foreign[m] = 0;
-      send_data(s, edge_ns);
     end else if (retx_ready(s)) begin
       send_data(s, edge_ns);
     end else if (phy_send_data[m] && slot >= phy_data_start_slot[m] && !beyond_limit(phy_next_seq[m])) begin

@@ -21,6 +21,7 @@ package salmon_ref_pkg;
   localparam logic [1:0] TYPE_IDLE = 2'b00;
   localparam logic [1:0] TYPE_DATA = 2'b01;
   localparam logic [1:0] TYPE_MARKER = 2'b10;
+  localparam logic [1:0] TYPE_RESERVED = 2'b11;
 
   localparam logic [31:0] MARKER_WORD [WORDS] = '{32'hB7C31A5E, 32'h48E2D39C, 32'h6D15A7F0, 32'h932C4B25};
 
@@ -165,6 +166,15 @@ package salmon_ref_pkg;
     return b;
   endfunction
 
+  // a flit of another type that carries the number and samples of a data flit
+  function automatic flit_t typed_flit(seq_t s, logic [1:0] kind);
+    flit_t f;
+    f = data_flit(s, generated_block(s + 12'd2048));
+    f[0][0][31:30] = kind;
+    seal_crc(f);
+    return f;
+  endfunction
+
   function automatic flit_t marker_flit();
     flit_t f;
     for (int w = 0; w < WORDS; w++)
@@ -181,12 +191,17 @@ package salmon_ref_pkg;
     return f;
   endfunction
 
-  // a data flit whose lane carries the marker pattern; samples follow the flit
+  // A data flit whose lane carries the marker pattern, samples following the flit. Lanes 8 to 15 stand
+  // for lanes 0 to 7 with only the first three marker words and a word 3 that differs from the marker.
   function automatic flit_t data_flit_with_marker(seq_t s, int lane);
     flit_t f;
     f = data_flit(s, generated_block(s));
     for (int w = 0; w < WORDS; w++)
-      f[w][lane] = MARKER_WORD[w];
+      f[w][lane % LANES] = MARKER_WORD[w];
+    if (lane >= LANES) begin
+      f[3][lane % LANES][31:8] = MARKER_WORD[3][31:8] ^ 24'h00_0100;
+      seal_crc(f);
+    end
     return f;
   endfunction
 

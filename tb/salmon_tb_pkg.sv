@@ -35,6 +35,7 @@ package salmon_tb_pkg;
   // losses, damage and answers
   bit lost [SEQ_SPACE];
   bit ignore_request [SEQ_SPACE];
+  bit ignore_first [SEQ_SPACE];
   bit skip_new [SEQ_SPACE];
   int attempts [SEQ_SPACE];
   int marker_lane [SEQ_SPACE];
@@ -58,6 +59,10 @@ package salmon_tb_pkg;
   int marker_damage_lane [4];
   int marker_damage_count [4];
 
+  // one fixed flit sent again in every data slot, with no record
+  bit phy_replay [4];
+  flit_t replay_flit [4];
+
   typedef struct {
     int module_index;
     seq_t seq;
@@ -71,6 +76,7 @@ package salmon_tb_pkg;
   bit special_pending [4];
   bit special_armed [4];
   bit special_foreign [4];
+  logic [1:0] special_kind [4];
   int special_slot [4];
   seq_t special_seq [4];
   real special_time_ns [4];
@@ -136,9 +142,11 @@ package salmon_tb_pkg;
       pattern_after_lane[m] = -1;
       marker_damage_lane[m] = 0;
       marker_damage_count[m] = 0;
+      phy_replay[m] = 0;
       special_pending[m] = 0;
       special_armed[m] = 0;
       special_foreign[m] = 0;
+      special_kind[m] = TYPE_DATA;
       special_slot[m] = 0;
       special_seq[m] = '0;
       special_time_ns[m] = 0.0;
@@ -155,6 +163,7 @@ package salmon_tb_pkg;
     for (int s = 0; s < SEQ_SPACE; s++) begin
       lost[s] = 0;
       ignore_request[s] = 0;
+      ignore_first[s] = 0;
       skip_new[s] = 0;
       attempts[s] = 0;
       marker_lane[s] = -1;

@@ -1,0 +1,183 @@
+Verification
+============
+
+The top-level testbench checks salmon_gbx at its ports against the interface specification. It drives the four PHY modules, the AXI4-Lite slave and the resets, and judges every block on the DSP port, every retransmit request and every counter. It never looks inside the design. The bench is built and run with Verilator by ``make sim`` (all runs) or ``make sim-run TEST=name`` (one run), and the sign-off command runs the same list from design.json. A run passes when its last line is BENCH PASS, and every run stops itself with a watchdog.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content
+   * - tb/salmon_ref_pkg.sv
+     - Reference model. CRC-8, flit builder, marker and idle flits, the sample generator and the expected block of each sequence number, and the outcome allowed for each number (data, erasure or either), fixed when the number is first sent
+   * - tb/salmon_tb_pkg.sv
+     - Sender controls, lost and damaged flits, requests to ignore, counts kept by the bench
+   * - tb/salmon_phy_model.sv
+     - One sender per module. A marker in every 32nd slot, data flits of its own numbers, retransmission of a requested flit in the next free slot, lane skew, words with rx_valid low, a stopped rxclk, flits placed at a chosen time, and flits of any header type
+   * - tb/salmon_axil_master.sv
+     - AXI4-Lite master with a protocol monitor (readies low in reset, responses held until taken, one cycle from handshake to response)
+   * - tb/salmon_checker.sv
+     - Release and request checks on core_clk
+   * - tb/salmon_gbx_tb.sv
+     - Clocks, resets and the runs
+   * - tb/cells/ICGx1_ASAP7_75t_R.sv
+     - Behavioural clock gate for Verilator, not used by the sign-off command
+
+The samples of each block carry its sequence number (sample 0 holds bits 7:0, sample 1 holds 4'hA and bits 11:8, and the rest are a hash of the number and the sample index), so the checker identifies any delivered block and compares it with the reference. Blocks must leave in sequence order with no gap while the head is synchronized, and a number must never leave as data when its outcome is erasure, or as an erasure when its outcome is data. The bench marks the outcome as either while a module is in transition, and it lets the sequence resume at a new number after a head stop, a confirmed jump or a core reset. A timed-out number must leave exactly 225 core cycles after its predecessor.
+
+Every request must name a number that was lost or damaged, or one that a lane 0 failure may name, inside the window and guard, and never a released number or one of a disabled module. The sender answers a request only for a number it has sent, as the PHY must.
+
+Counters are read at checkpoints on a drained link, where each change must equal the bench's own count (damaged flits per module, requests and erasures seen, and clean copies sent less data blocks released for DROPPED) unless the run states a range, which it does where the specification leaves a count to timing. The outputs must be quiet from the fourth core_clk edge of a core reset to the fourth edge after its release, and the AXI readies likewise on cfg_clk.
+
+Runs
+----
+
+The wall times are from one ``make sim`` on the shared build machine and vary with its load. All eleven runs take about 12 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 10 8 71
+
+   * - Run
+     - Simulated
+     - Wall
+     - Checks
+   * - workload
+     - 5 us
+     - 0.3 s
+     - Every link at full rate with the four rxclks in phase for 4,000 core cycles. Prints FIGURE blocks_per_kcycle (861, at least 814 needed), and no erasure after start-up
+   * - latency
+     - 2 us
+     - 0.1 s
+     - 40 single flits on an idle link. Prints FIGURE latency_cycles (12), with 11 to 12 core cycles expected in RTL and at most 18 allowed
+   * - skew
+     - 6 us
+     - 0.5 s
+     - Lane skew of exactly DESKEW_DEPTH words aligns, one word more never does and counts REALIGN. One damaged marker costs one realignment. New skews on every module while locked make each one realign. Words with rx_valid low while lane 0 leads the latest lane by the full depth. Skews changed while every lane is disabled, after which the fresh search must not fail (REALIGN exactly 0)
+   * - errors
+     - 9 us
+     - 0.8 s
+     - CRC errors on lane 0 and on other lanes, damaged retransmissions, lost flits, gaps and timeouts, back-to-back errors, a 20 ns burst that needs 20 requests, oldest first. A lane 0 failure on every module that finds an older loss three rows past the head. Every entry of the group after a waiting head requested within 60 cycles. A lane 0 failure with the expected number not yet sent, and with the expected number beyond the guard. Words with rx_valid low on every module, a flit on the wrong module, and core_clk held until the elastic buffers overflow
+   * - rxstop
+     - 10 us
+     - 0.6 s
+     - Module 2's rxclk stopped in mid-traffic (three quarters delivered, one quarter erased), then every PHY reset held for 1 us. A single flit held 240 or more past a missing head releases it at once, with the flit in each bank and at exactly 240, while one at 239 leaves the head to its timer. An older flit of the same bank arriving during a guard release does not end it. A guard flit with lane 3 failed is requested and then written in the guard
+   * - race
+     - 17 us
+     - 1.1 s
+     - A retransmission swept over the cycles around its own timeout, and a flit 256 ahead against the read of its row. core_clk held for 4 to 6.75 ns sixteen times, with no drop and no request. A jump confirmed while the head has waited about 200 cycles, with the flit that sets the new head swept over the cycles after the confirmation, so that the new head starts a turn of its own
+   * - enable
+     - 22 us
+     - 1.9 s
+     - A module disabled for 10 us and re-enabled with a CRC error during recovery, phy0_rst_n alone in mid-traffic, every module disabled for 5 us, and each lane alone disabled on every module
+   * - resets
+     - 8 us
+     - 0.8 s
+     - Each reset alone in mid-traffic with an access in the first cycle after it, a core reset at every phase of a flit, PHY resets at every phase, a cfg reset in every cycle of a write and of a read, and all resets at once from a disturbed state, each at its minimum length. After a core reset, lane 0 failures and a good flit from far behind the head leave module 0's expected number unloaded, so that no request follows
+   * - axil
+     - 6 us
+     - 0.5 s
+     - Reset values, read-only and unmapped writes, wstrb, AW before W and W before AW, a read and a write accepted together, every counter moved by link events and cleared bit by bit. scan_mode with the functional clocks stopped gives scan_clk to the slave, the counters and each partition
+   * - header
+     - 10 us
+     - 0.7 s
+     - Marker patterns in data beside a marker (C2), three marker words before every marker slot on one lane of each module, header bit errors (C1), a header type error, stray flits, and a sender jump. Jump candidates 17 apart never confirm, while 16 above and 16 below do. Reserved and idle headers on flits that carry a number and samples. A lane disabled in the middle of a flit with only idle flits after the realignment, which must deliver nothing and leave the head unsynchronized
+   * - counters
+     - 73 us
+     - 4.7 s
+     - COUNTER_CLEAR of RETX_REQUESTS in the middle of bursts of requests, where a request in the cycle that ends at the clearing edge is lost and one in the next cycle is counted. DROPPED driven past 65,535 by flits far behind the head, read as 0xFFFF and held there, then cleared
+
+Model counterexamples
+---------------------
+
+Each counterexample of the protocol model is a bench case at full size where the RTL implements its rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Case
+     - Bench case
+     - Status
+   * - L1
+     - rxstop. A flit 245 past a missing head with lane 3 failed. Its own number is requested, and the retransmission is written in the guard and releases the head at once
+     - Bench case
+   * - L2
+     - None. The RTL leaves the expected number in place while the head releases the module's numbers
+     - Not built in the RTL, no bench case
+   * - L3
+     - errors. A retransmission fails on lane 0 while its module's expected number has not been sent. The expected number is requested and the sender ignores the request. The sender never answers a request for a number it has not sent, in every run
+     - Bench case
+   * - L4
+     - None. A lane 0 failure requests only the oldest missing number and the expected number. The part that is built, the search for the oldest missing number over later rows, is the errors case on every module
+     - Not built in the RTL, no bench case
+   * - L5
+     - resets. After a core reset a good flit of module 0 arrives from far behind the head while its other flits fail on lane 0. Neither loads the expected number, so module 0's next good flit raises no gap and no request
+     - Bench case
+   * - P1
+     - race. core_clk held so that every elastic buffer restarts with several half-flits while the release reads a bank in every cycle. No half-flit is dropped and no request is raised
+     - Bench case
+   * - P2
+     - race. A retransmission timed to the cycle its number is erased, and a flit 255 past the head while its row is read
+     - Bench case
+
+The RTL also requests nothing on a lane 0 failure while the module's expected number is unloaded (O1 in the design review), and the L5 case checks that behaviour as specified.
+
+Mutation testing
+----------------
+
+``signoff run signoff/salmon_gbx.toml --only bench,mutants`` draws 30 mutants over all modules and 20 more in control logic, and a mutant is caught when a run fails or hangs. ``--seed 2`` gives a second draw, which was run to see how far the cases carry beyond the mutants they were written for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw and bench
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - Default draw, ten runs before the cases above
+     - 23 of 30
+     - 16 of 20
+   * - Default draw, eleven runs as listed above
+     - 29 of 30
+     - 20 of 20
+   * - Seed 2, eleven runs as listed above
+     - 27 of 30
+     - 18 of 20
+
+Two drawn mutants of the default draw were proved by the sign-off command to change no output, and were replaced. One holds bit 2 of a deskew read address at 0 inside its increment, which is used only below the last address (4), where that bit is 0 anyway. The other lets a second marker match reload a lane's marker address, and a second match cannot complete before the window of its search closes. The survivors are listed below with the reason that no run shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Draw
+     - Mutant
+     - Reason
+   * - Default
+     - Bit 5 of the saturation value of JUMPS inverted (event_counters.sv)
+     - The counter would read 0xFFDF after its 65,536th confirmed jump. Every confirmed jump takes three good flits (one that sets the head, a candidate and a confirming flit), and the four links deliver at most four flits per 4.13 ns, so the count takes at least 270 us of traffic, about 13 s of simulation, against 40 s for all runs together. The saturation logic is the same for all seventeen counters, and bench run counters drives DROPPED through it
+   * - Seed 2
+     - Bit 15 of the sum of RETX_REQUESTS held at 0 (event_counters.sv)
+     - The counter would wrap at 32,768 requests. Requests leave at most one per core cycle, and every run sends fewer than 1,000
+   * - Seed 2
+     - The first flop of the read-side reset synchronizer of partition 3 not reset (reset_sync.sv)
+     - The read side of the elastic buffer leaves reset one core cycle early. The buffer stays empty until its write side, released by the same reset on rxclk after four or five rxclk edges, has written a half-flit and the write pointer has crossed, so no port changes
+   * - Seed 2
+     - rx_valid of partition 1's capture register not reset (rx_capture.sv)
+     - Every user of the captured valid bit (deskew control, FIFO addresses, marker match, framing) is held in reset by the same synchronized reset, so a valid word during reset is ignored as before
+   * - Seed 2
+     - Write enable of one SRAM macro of bank 1 stuck at 1 (sram_64x256.sv)
+     - A release read then also writes the writer's data into the row it reads. The macro reads first, and the row is free from that read on and written again before its next read, so no block changes
+   * - Seed 2
+     - The newest-flit flag of bank 2 cleared at distance 0 without a release (window_bank.sv)
+     - The newest held flit reaches distance 0 only as the head that is released in that cycle, so the flag clears at the same edge as in the RTL
+
+Not covered
+-----------
+
+The bench runs on the RTL only here. Gate-level runs, the scan shift through the chains and the four-state reset simulation are separate checks. The saturation of counters other than DROPPED is not reached, and the reasons given for the seed 2 survivors rest on reading the RTL, not on a proof. rxclk runs at 1.000 GHz in every run, so a PHY clock faster than the specified rate is not exercised, and the elastic buffers overflow only while core_clk is held. scan_mode is exercised only with scan_en low.

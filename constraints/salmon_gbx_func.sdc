@@ -24,6 +24,9 @@ set_case_analysis 0 [get_ports scan_mode]
 # scan_en low keeps the chains and the clock gate test enables off
 set_case_analysis 0 [get_ports scan_en]
 
+# the tester holds scan_clk low in functional operation
+set_case_analysis 0 [get_ports scan_clk]
+
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -66,6 +69,11 @@ set_output_delay {*}$cfg_outside -max 980 $axil_outputs
 set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 
 # asynchronous resets
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
+foreach m $rx_modules {
+  set_input_delay 0 -clock rxclk$m [get_ports phy${m}_rst_n]
+}
 set reset_inputs [get_ports {core_rst_n cfg_rst_n phy*_rst_n}]
 set partition_resets [get_pins {u_receiver_*/rx_rst_n u_receiver_*/core_rst_n}]
 
@@ -119,3 +127,17 @@ set_input_delay {*}$cfg_outside -max 100 $cfg_scan_in
 set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
 set_output_delay {*}$cfg_outside -max 300 $cfg_scan_out
 set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
+
+# scan enable
+# scan_en stays low here, but the flow leaves it free so that the shift
+# paths get their hold repair at the functional clocks. It then needs a delay
+# against every clock whose flops or partition pins it reaches.
+set_input_delay {*}$core_outside -max 100 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$cfg_outside -max 100 -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
+foreach m $rx_modules {
+  set rx_outside [at_mean_arrival rxclk$m]
+  set_input_delay {*}$rx_outside -max 100 -add_delay [get_ports scan_en]
+  set_input_delay {*}$rx_outside -min 0 -add_delay [get_ports scan_en]
+}

@@ -9,6 +9,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # receive scan_clk on their rxclk and core_clk pins
 set_case_analysis 1 [get_ports scan_mode]
 
+# the functional clocks are stopped low while the chains shift
+set_case_analysis 0 [get_ports {core_clk cfg_clk phy*_rxclk}]
+
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -33,6 +36,7 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 
 # asynchronous resets
 set reset_inputs [get_ports {core_rst_n cfg_rst_n phy*_rst_n}]
+set_input_delay 0 -clock scan_clk $reset_inputs
 set partition_resets [get_pins {u_receiver_*/rx_rst_n u_receiver_*/core_rst_n}]
 
 # Resets are asserted asynchronously and released through reset_sync, now

@@ -6,10 +6,23 @@ export DESIGN_NICKNAME = salmon_gbx
 
 # sources
 # The partition comes in as a Liberty cell, so its own RTL is left out.
-RECEIVER_UNITS = module_receiver rx_capture lane_deskew deskew_control lane_crc \
-                 halfflit_pack elastic_buffer halfflit_out event_sync
-export VERILOG_FILES = $(filter-out $(foreach unit,$(RECEIVER_UNITS),$(PROJECT_ROOT)/rtl/$(unit).sv), \
-                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+  salmon_gbx.sv \
+  axil_regs.sv \
+  event_counters.sv \
+  flit_writer.sv \
+  rob_bank.sv \
+  sram_64x256.sv \
+  tracker.sv \
+  window_bank.sv \
+  retx_sender.sv \
+  release_stage.sv \
+  release_select.sv \
+  release_merge.sv \
+  clock_mux.sv \
+  clock_gate.sv \
+  reset_sync.sv \
+  sync_cell.sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/salmon_gbx_func.sdc
 
 # partition views

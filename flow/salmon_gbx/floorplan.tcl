@@ -1,16 +1,17 @@
+source $::env(PROJECT)/flow/salmon_gbx/setup.tcl
 set flow_dir [file dirname [info script]]
-source $flow_dir/views.tcl
+set platform $kit_dir
+set build $build_dir
+file mkdir $build/reports $build/pictures
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
+read_kit_timing SS
+read_macro_timing SS
+read_kit_layout
 read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $receiver_views/module_receiver.lef
 
 read_verilog $build/1_synth.v
 link_design salmon_gbx
-read_sdc constraints/salmon_gbx_func.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -29,9 +30,10 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-# outline from the real areas
-# Macros and partitions count in the utilization, so the core is sized from
-# their area plus the standard cells, at 4:1 with the long side south.
+# outline
+# The core was sized at 53% from the first full synthesis, counting macros
+# and partitions, at 4:1 with the long side south. The outline is now the
+# one the chip places, so the report gives the utilization that it leaves.
 set cell_area 0.0
 set sram_area 0.0
 set partition_area 0.0
@@ -44,12 +46,12 @@ foreach inst [$block getInsts] {
     default { set cell_area [expr {$cell_area + $area}] }
   }
 }
-set utilization 0.53
-set core_area [expr {($cell_area + $sram_area + $partition_area) / $utilization}]
+set core_width 657.072
+set core_height 164.430
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $sram_area + $partition_area) / $core_area}]
 
-# x on the site and M5 track grids, y on the row grid
-set core_width [snap_up [expr {sqrt(4.0 * $core_area)}] 0.432]
-set core_height [snap_up [expr {$core_width / 4.0}] 0.270]
+# core and die
 set margin 2.16
 set core_llx $margin
 set core_lly $margin
@@ -60,7 +62,7 @@ set report [open $build/reports/floorplan.txt w]
 puts $report [format "standard cells  %10.1f um2" $cell_area]
 puts $report [format "SRAM macros     %10.1f um2" $sram_area]
 puts $report [format "partitions      %10.1f um2" $partition_area]
-puts $report [format "core at %.0f%%    %10.1f um2" [expr {100 * $utilization}] $core_area]
+puts $report [format "core at %.1f%%  %10.1f um2" [expr {100 * $utilization}] $core_area]
 puts $report [format "core            %.3f x %.3f um" $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -134,6 +136,90 @@ foreach inst [$block getInsts] {
 puts $report [format "release region  %.3f %.3f %.3f %.3f um, %d flops" {*}$release_box $release_flops]
 close $report
 
+# release chain beside the banks
+# Each stage of the chain takes its bank's rows at the SRAM pins and passes
+# the 928-bit bus on to the next bank, so its gates stand in two strips along
+# the bank's outer edges, each gate beside the column it reads. Lanes 0 to 3
+# then cross each bank once on their way east, as do lanes 4 to 7.
+set strip_width 5.0
+set halo 2.0
+set band_top [expr {$lower_y + 2 * $sram_height}]
+set strip_boxes {}
+foreach inst [$block getInsts] {
+  if {![regexp {g_module\\?\[(\d)\\?\]\.u_rob_bank\.u_(west|east)_lower} [$inst getName] -> m column]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {$column eq "west"} {
+    set edge [microns [$box xMin]]
+    dict set strip_boxes $m,west [list [expr {$edge - $halo - $strip_width}] $lower_y [expr {$edge - $halo}] $band_top]
+  } else {
+    set edge [microns [$box xMax]]
+    dict set strip_boxes $m,east [list [expr {$edge + $halo}] $lower_y [expr {$edge + $halo + $strip_width}] $band_top]
+  }
+}
+
+proc stage_bank {name} {
+  if {[string match {u_release_stage.u_select_0/*} $name]} {
+    return 0
+  }
+  if {[regexp {^u_release_stage\.g_merge\\?\[(\d)\\?\]\.u_merge/} $name -> m]} {
+    return $m
+  }
+  return ""
+}
+
+# column of the SRAM whose read data drives one of the gate's inputs
+proc read_column {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      if {[regexp {u_rob_bank\.u_(west|east)_} [[$driver getInst] getName] -> column]} {
+        return $column
+      }
+    }
+  }
+  return ""
+}
+
+set strip_groups {}
+set strip_counts {}
+foreach inst [$block getInsts] {
+  set m [stage_bank [$inst getName]]
+  if {$m eq ""} continue
+  set column [read_column $inst]
+  if {$column eq ""} continue
+  set key $m,$column
+  if {![dict exists $strip_groups $key]} {
+    set region [odb::dbRegion_create $block release_bank${m}_$column]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value [dict get $strip_boxes $key] {expr {round($value * $dbu)}}]
+    dict set strip_groups $key [odb::dbGroup_create $region release_bank${m}_$column]
+  }
+  [dict get $strip_groups $key] addInst $inst
+  dict incr strip_counts $key
+}
+if {[dict size $strip_groups] != 8} {
+  error "release chain gates found beside [dict size $strip_groups] of 8 bank columns"
+}
+
+# Each bank's select flop drives its 928 gates, so it stands in the strip on
+# the side towards the tracker, which drives its input.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_release_stage\.select\\?\[(\d)\\?\]} [$inst getName] -> m]} {
+    set column [expr {$m < 2 ? "east" : "west"}]
+    [dict get $strip_groups $m,$column] addInst $inst
+    dict incr strip_counts $m,$column
+  }
+}
+set report [open $build/reports/floorplan.txt a]
+dict for {key count} $strip_counts {
+  puts $report [format "release strip   bank %s column %-4s %.3f %.3f %.3f %.3f um, %d cells" \
+    {*}[split $key ,] {*}[dict get $strip_boxes $key] $count]
+}
+close $report
+
 # pins
 source $flow_dir/pins.tcl
 
@@ -146,4 +232,4 @@ tapcell -distance 25 \
 # power grid
 source $flow_dir/pdn.tcl
 
-write_db $build/2_floorplan.odb
+write_db $build/2_1_floorplan.odb

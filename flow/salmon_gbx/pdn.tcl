@@ -20,7 +20,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 
 # Default via arrays between M6 and M7, and between M8 and M9, break the
 # deck's cut spacing, so the cuts are spread out.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: the M5 straps cross them and land on their M4 supply rails
@@ -29,7 +29,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # partitions: the M7 straps land on their M6 supply pins
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells module_receiver -halo {2 2 2 2}
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

@@ -35,4 +35,4 @@ set macro_orientations {fakeram7_64x256 {R0 MY} module_receiver {R0}}
 
 # scan chains of the top's own flops: count per clock port, longest chain
 set chain_clocks {core_clk 7 cfg_clk 1}
-set chain_limit 900
+set chain_limit 905

@@ -1,17 +1,20 @@
-set flow_dir [file dirname [info script]]
-source $flow_dir/views.tcl
+source $::env(PROJECT)/flow/salmon_gbx/setup.tcl
+set build $build_dir
 
-read_db $build/3_place.odb
-read_sdc constraints/salmon_gbx_func.sdc
-source $platform/setRC.tcl
+open_top_stage 3_3_place_dp
+read_top_flow_constraints
 
 # trial global route, M2 to M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# Over the banks M6 is the only horizontal layer, and it carries the 928-bit
+# read bus and about a hundred other nets on 1,462 tracks less the straps.
+# These are straight runs with no pins, so M6 keeps more of its tracks.
+set_global_routing_layer_adjustment M6 0.10
 # Ten rounds of rip-up settle the overflow that can be removed at all; the
 # default fifty took over an hour without converging.
 global_route -allow_congestion -verbose -congestion_iterations 10 \
-  -congestion_report_file $build/reports/groute_congestion.rpt
+  -congestion_report_file $build/reports/3_4_place_groute.congestion.rpt
 
 # overflow in the SRAM band
 # The band runs from the lowest SRAM edge to the top of the core; every
@@ -26,8 +29,8 @@ foreach inst [$block getInsts] {
 }
 set markers 0
 set band_markers 0
-if {[file exists $build/reports/groute_congestion.rpt]} {
-  set congestion [open $build/reports/groute_congestion.rpt]
+if {[file exists $build/reports/3_4_place_groute.congestion.rpt]} {
+  set congestion [open $build/reports/3_4_place_groute.congestion.rpt]
   foreach line [split [read $congestion] \n] {
     if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
       incr markers
@@ -38,14 +41,14 @@ if {[file exists $build/reports/groute_congestion.rpt]} {
   }
   close $congestion
 }
-set report [open $build/reports/groute_overflow.txt w]
-puts $report "congested gcells: $markers, of which $band_markers in the SRAM band (y >= $band_bottom um)"
+set report [open $build/reports/3_4_place_groute.rpt w]
+puts $report "overflow congested gcells $markers, in the SRAM band $band_markers (y >= $band_bottom um)"
 close $report
+puts "overflow congested gcells $markers, in the SRAM band $band_markers"
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 > $build/reports/groute_timing.txt
-report_tns -digits 1 >> $build/reports/groute_timing.txt
-write_db $build/4_groute.odb
+report_worst_slack -max -digits 1 > $build/reports/3_4_place_groute.timing.rpt
+report_tns -digits 1 >> $build/reports/3_4_place_groute.timing.rpt
 
 # pictures
 # Standard cells are too small to draw at this scale, so the placement is
@@ -59,12 +62,12 @@ if {[gui::enabled]} {
 
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   gui::set_heatmap Placement rebuild
-  save_image -area $outline -width 1000 $build/pictures/salmon_gbx_placed.png
+  save_image -area $outline -width 1000 $build/pictures/salmon_gbx_place.png
   gui::set_display_controls "Heat Maps/Placement Density" visible false
 
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing rebuild
-  save_image -area $outline -width 1000 $build/pictures/salmon_gbx_congestion.png
+  save_image -area $outline -width 1000 $build/pictures/salmon_gbx_groute_congestion.png
   gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 }
 

@@ -19,27 +19,40 @@ FORCE:
 
 # A stage restarts only when the content of its inputs changed: each stage
 # keeps a digest of its scripts and of the previous stage's result, and the
-# digest file is rewritten only when it differs.
+# digest file is rewritten only when it differs. A second argument adds
+# settings to the digest as text. The lines carry a plus so that make -n
+# computes the digests too and lists only the stages that would run. Under
+# make -n a result that an earlier stage would build is still missing, and
+# its digest line is left out.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 define stage_digest
-	mkdir -p $(PARTITION_BUILD)/digests
-	sha256sum $(1) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+mkdir -p $(PARTITION_BUILD)/digests
+	+sha256sum $(1) > $@.new$(if $(DRY_RUN), || true)
+	$(if $(2),+echo '$(2)' >> $@.new)
+	+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The log takes the name of the target unless a third argument names it.
 define stage_run
 	mkdir -p $(PARTITION_BUILD)/logs
-	FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(PARTITION_BUILD) DESIGN_NAME=$(PARTITION) PROJECT=$(PROJECT) $(2) \
+	FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(PARTITION_BUILD) DESIGN_NAME=$(PARTITION) PROJECT=$(PROJECT) \
+	  FLOW_THREADS=$(FLOW_THREADS) $(2) \
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) $(PARTITION_FLOW)/$(1).tcl \
-	  > $(PARTITION_BUILD)/logs/$(notdir $(basename $@)).log 2>&1 \
-	  || (tail -40 $(PARTITION_BUILD)/logs/$(notdir $(basename $@)).log; exit 1)
-	grep -h '^timing \|^design \|^scan: chain' $(PARTITION_BUILD)/logs/$(notdir $(basename $@)).log || true
+	  > $(PARTITION_BUILD)/logs/$(or $(3),$(notdir $(basename $@))).log 2>&1 \
+	  || (tail -40 $(PARTITION_BUILD)/logs/$(or $(3),$(notdir $(basename $@))).log; exit 1)
+	grep -h '^timing \|^design \|^electrical \|^eco: \|^scan: chain' $(PARTITION_BUILD)/logs/$(or $(3),$(notdir $(basename $@))).log || true
 endef
 
 COMMON_TCL := flow/common/setup.tcl
 
 # synthesis
+# The digest takes the settings that synthesis reads from this file, not the
+# file itself, so that an edit of a later stage leaves the netlist alone.
+PARTITION_SYNTH_SETTINGS := FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS=$(PARTITION_DONT_USE)
+
 $(PARTITION_BUILD)/digests/1_synth: FORCE
-	$(call stage_digest,$(PARTITION_RTL) $(PARTITION_CONFIG) mk/flow.mk)
+	$(call stage_digest,$(PARTITION_RTL) $(PARTITION_CONFIG),$(PARTITION_SYNTH_SETTINGS))
 
 $(PARTITION_BUILD)/1_synth.v: $(PARTITION_BUILD)/digests/1_synth
 	mkdir -p $(PARTITION_BUILD)/logs
@@ -127,8 +140,10 @@ partition-place: $(PARTITION_BUILD)/3_5_place_dp.odb
 # abstract views for the top, one corner a session
 PARTITION_VIEWS := $(PARTITION_BUILD)/views/$(PARTITION)_slow.lib $(PARTITION_BUILD)/views/$(PARTITION)_typical.lib $(PARTITION_BUILD)/views/$(PARTITION)_fast.lib
 
+PARTITION_VIEWS_TCL := $(PARTITION_FLOW)/views_common.tcl $(COMMON_TCL) $(PARTITION_SDC)
+
 $(PARTITION_BUILD)/digests/views: $(PARTITION_BUILD)/3_5_place_dp.odb FORCE
-	$(call stage_digest,$< $(PARTITION_FLOW)/views.tcl $(COMMON_TCL) $(PARTITION_SDC))
+	$(call stage_digest,$< $(PARTITION_FLOW)/views.tcl $(PARTITION_VIEWS_TCL))
 
 $(PARTITION_BUILD)/views/$(PARTITION)_slow.lib: $(PARTITION_BUILD)/digests/views
 	$(call stage_run,views,VIEW_CORNER=SS)
@@ -151,7 +166,8 @@ ci-check-floorplan: $(PARTITION_BUILD)/3_4_scan_stitch.odb
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 # clock tree and repair after it
-.PHONY: partition-cts partition-global-route partition-route partition-final partition-gds partition-views-final
+.PHONY: partition-cts partition-global-route partition-route partition-fill partition-eco
+.PHONY: partition-final partition-gds partition-views-final
 POST_TREE_TCL := flow/common/corners.tcl flow/common/checks.tcl flow/common/report.tcl $(COMMON_TCL) $(PARTITION_SDC)
 
 $(PARTITION_BUILD)/digests/4_1_cts: $(PARTITION_BUILD)/3_5_place_dp.odb FORCE
@@ -203,7 +219,25 @@ $(PARTITION_BUILD)/digests/6_final: $(PARTITION_BUILD)/5_3_fill.odb FORCE
 $(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/digests/6_final
 	$(call stage_run,final)
 
+partition-fill: $(PARTITION_BUILD)/5_3_fill.odb
 partition-final: $(PARTITION_BUILD)/6_final.odb
+
+# slew and hold repair on the routed database, from its extracted parasitics
+# The stage does not feed 6_final yet, because its detailed route stops on
+# DRT-1231 (runs/module_receiver_eco_1.rst).
+$(PARTITION_BUILD)/digests/5_3_fill_spef: $(PARTITION_BUILD)/5_3_fill.odb FORCE
+	$(call stage_digest,$< $(PARTITION_FLOW)/extract.tcl $(COMMON_TCL))
+
+$(PARTITION_BUILD)/5_3_fill.spef: $(PARTITION_BUILD)/digests/5_3_fill_spef
+	$(call stage_run,extract,,5_3_fill_spef)
+
+$(PARTITION_BUILD)/digests/6_1_eco: $(PARTITION_BUILD)/5_3_fill.odb $(PARTITION_BUILD)/5_3_fill.spef FORCE
+	$(call stage_digest,$(filter-out FORCE,$^) $(PARTITION_FLOW)/eco.tcl $(POST_TREE_TCL))
+
+$(PARTITION_BUILD)/6_1_eco.odb: $(PARTITION_BUILD)/digests/6_1_eco
+	$(call stage_run,eco)
+
+partition-eco: $(PARTITION_BUILD)/6_1_eco.odb
 
 # GDS, merged from the DEF and the cells' layouts as the stock flow does
 # The technology file names its LEFs relative to the DEF's folder, so it is
@@ -237,10 +271,24 @@ partition-gds: $(PARTITION_BUILD)/6_final.gds
 PARTITION_FINAL_VIEWS := $(foreach corner,SS TT FF,$(PARTITION_BUILD)/views/final_$(corner).done)
 
 $(PARTITION_BUILD)/digests/views_final: $(PARTITION_BUILD)/6_final.odb FORCE
-	$(call stage_digest,$< $(PARTITION_BUILD)/6_final.spef $(PARTITION_FLOW)/views_final.tcl $(COMMON_TCL) $(PARTITION_SDC))
+	$(call stage_digest,$< $(PARTITION_BUILD)/6_final.spef $(PARTITION_FLOW)/views_final.tcl $(PARTITION_VIEWS_TCL))
 
 $(PARTITION_BUILD)/views/final_%.done: $(PARTITION_BUILD)/digests/views_final
 	$(call stage_run,views_final,VIEW_CORNER=$*)
 	touch $@
 
 partition-views-final: $(PARTITION_FINAL_VIEWS)
+
+# picture of the routed layout for the run records
+.PHONY: partition-picture
+PARTITION_PICTURE := $(PARTITION_BUILD)/pictures/$(PARTITION)_routed.png
+
+$(PARTITION_PICTURE): $(PARTITION_BUILD)/6_final.odb $(PARTITION_FLOW)/picture.tcl
+	mkdir -p $(PARTITION_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(PARTITION_BUILD) DESIGN_NAME=$(PARTITION) \
+	  PROJECT=$(PROJECT) FLOW_THREADS=$(FLOW_THREADS) \
+	  openroad -exit -no_splash -gui -threads $(FLOW_THREADS) $(PARTITION_FLOW)/picture.tcl \
+	  > $(PARTITION_BUILD)/logs/picture.log 2>&1 \
+	  || (tail -20 $(PARTITION_BUILD)/logs/picture.log; exit 1)
+
+partition-picture: $(PARTITION_PICTURE)

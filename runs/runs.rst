@@ -83,6 +83,22 @@ once global and detailed routing have run.
      - 0
      - 0 (router and deck)
      - 4,691.2
+   * - module_receiver_signoff_2
+     - full sign-off of the DESKEW_DEPTH 4 layout, FAIL (slew on 59 to 64 scan enable pins)
+     - +68.1
+     - 0
+     - +7.9 SS, +2.3 FF
+     - 0
+     - 0 (router and deck)
+     - 4,495.8
+   * - module_receiver_eco_1
+     - slew and hold repair on the routed database, stopped in detailed route (DRT-1231, then 1,101 violations)
+     - +24.8 (flow, before routing)
+     - 0
+     - +18.7 SS, +10.0 FF (before routing)
+     - not reported
+     - 1,101 router markers in the fifth attempt, route not finished
+     - 4,587.7
    * - top_place_1
      - detailed placement on the stand-in partition abstract
      - -17.9
@@ -107,3 +123,27 @@ once global and detailed routing have run.
      - 57,186 (8,870 gcells in the SRAM band)
      - not routed
      - 4,799.3
+   * - top_place_3
+     - detailed placement with the chained release stage
+     - -3.1
+     - -3.1
+     - +28.6
+     - not routed
+     - not routed
+     - 5,076.2
+   * - top_groute_2
+     - trial global route of the first top_place_3 placement
+     - -466.4
+     - -224,326
+     - not timed
+     - 461 (452 gcells in the SRAM band)
+     - not routed
+     - 5,113.7
+   * - top_cts_1
+     - clock trees, repair at SS and FF, shift-mode hold; insertion and skew missed
+     - -155.9
+     - -82,115
+     - +8.5 SS, +4.4 FF
+     - 14 at 5_1_grt, which stopped (14 gcells in the SRAM band)
+     - not routed
+     - 5,993.5

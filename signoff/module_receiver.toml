@@ -2,10 +2,14 @@ include = "signoff/module_receiver.limits.toml"
 design = "designs/module_receiver.json"
 patience = 4
 
+# build folder, which -D build=FOLDER moves to a working copy
+[vars]
+build = "build/module_receiver"
+
 [files]
-synth = "build/module_receiver/1_synth.v"
-odb = "build/module_receiver/6_final.odb"
-gds = "build/module_receiver/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,6 +6,6 @@ BUILD := build
 PROJECT := $(CURDIR)
 
 .PHONY: all ci signoff
-all: top-place
+all: top-gds
 
 include $(sort $(wildcard mk/*.mk))

@@ -357,6 +357,8 @@ The partition's die is 125.064 x 57.24 um, with a core of 124.0 um by 208 rows (
 
 The top's core is sized from its contents at a utilization of 53%, at 4:1 with the long side south. The top's floorplan report gives 3,610.6 um² of standard cells, 24,897.6 um² of SRAMs (16 x 33.25 x 46.8) and 28,634.7 um² of partitions (4 x 125.064 x 57.24), 57,142.9 um² in all, which at 53% needs 107,817 um². The width is the square root of four times this area, rounded up to the 0.432 um site grid, and the height a quarter of the width, rounded up to the 0.27 um row grid. The core is therefore 657.072 x 164.430 um (108,042 um², 52.9% used). A margin of 2.16 um on every side gives a die of 661.392 um wide and 168.750 um high, 111,610 um². The block has no ring and takes its supplies from bumps on M9.
 
+This outline is the one given to chip integration, so the floorplan now sets it as fixed figures instead of sizing it again from each synthesis. With the bank-by-bank release stage the synthesized standard cells take 3,734.6 um², and the same core is 53.0% used (floorplan report of top_place_3).
+
 Regions
 ~~~~~~~
 

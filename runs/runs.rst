@@ -91,6 +91,14 @@ once global and detailed routing have run.
      - 0
      - 0 (router and deck)
      - 4,495.8
+   * - module_receiver_signoff_3
+     - full sign-off of the same layout with the current pending list, OPEN (electrical slew, record)
+     - +68.1
+     - 0
+     - +7.9 SS, +2.3 FF
+     - 0
+     - 0 (router and deck)
+     - 4,495.8
    * - module_receiver_eco_1
      - slew and hold repair on the routed database, stopped in detailed route (DRT-1231, then 1,101 violations)
      - +24.8 (flow, before routing)

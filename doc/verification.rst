@@ -181,3 +181,8 @@ Not covered
 -----------
 
 The bench runs on the RTL only here. Gate-level runs, the scan shift through the chains and the four-state reset simulation are separate checks. The saturation of counters other than DROPPED is not reached, and the reasons given for the seed 2 survivors rest on reading the RTL, not on a proof. rxclk runs at 1.000 GHz in every run, so a PHY clock faster than the specified rate is not exercised, and the elastic buffers overflow only while core_clk is held. scan_mode is exercised only with scan_en low.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c08f3f2. The last changes before it were the bank-by-bank release stage, which answers the SRAM-band congestion of the top's trial global route (R6), and the tracker's turn count, which now starts from zero after every resynchronisation of the head. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message, and the bench, coverage and mutation checks are run again on it.

@@ -4,34 +4,43 @@ salmon-gbx is the die-to-die ADC sample receiver of one 212.5 Gb/s PAM4 lane of 
 
 ![Placed top level](runs/pictures/salmon_gbx_place.png)
 
-The specification is in [doc/](doc/index.rst): the plan with its floorplan and clocking ([specification](doc/specification.rst)), the [interface](doc/interface.rst) at every port and register, the [protocol model](doc/protocol_model.rst), the [integration notes](doc/integration.rst) and the [design review](doc/design_review.rst). The flow's runs are recorded in [runs/](runs/runs.rst).
+![Routed partition](runs/pictures/module_receiver_routed.png)
+
+The specification is in [doc/](doc/index.rst): the plan with its floorplan and clocking ([specification](doc/specification.rst)), the [interface](doc/interface.rst) at every port and register, the [protocol model](doc/protocol_model.rst), the [integration notes](doc/integration.rst), the [verification reference](doc/verification.rst) and the [design review](doc/design_review.rst). The flow's runs are recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-The design is not signed off. Both levels are synthesized and placed on the designed floorplan at full size, and the bench passes on the RTL at both levels. The partition was taken through its clock tree, routing and GDS, and passed signoff's layout, timing and deck checks, but on a netlist from before DESKEW_DEPTH became 4, so its equivalence checks fail until it is rebuilt. The top level has a trial global route and no clock tree. Every miss stands in [signoff/pending](signoff/pending). The RTL is not frozen. Figures below come from the runs named in the table.
+The design is not signed off. The RTL is frozen at commit c08f3f2 (see below). Both levels are built at full size on the designed floorplan. The partition is routed to GDS at DESKEW_DEPTH 4, and its full signoff run from the committed files gives SIGNOFF OPEN: every check passes except the slew at 59 to 64 scan enable pins, which is listed, and the record that waits for a pass (module_receiver_signoff_3). The top level is placed and has its clock trees and a global route, which leaves 14 overflow over the SRAM band and misses setup at SS. Its detailed route, GDS and signoff run are not finished. Every miss stands in [signoff/pending](signoff/pending). Figures below come from the runs named in the table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput (bench_blocks_per_kcycle) | at least 814 | 861 | bench run workload (signoff bench check) |
 | Latency (bench_latency_cycles) | at most 18 core cycles | 12 | bench run latency (signoff bench check) |
-| Bench runs on RTL | all pass | 10 of 10 | signoff bench check, both levels |
-| Mutants caught | 85% of 30, 70% of 20 more | module_receiver passes (6 survivors); salmon_gbx 24 of 30 (80%), open | signoff mutants check, each level |
-| Partition size | about 20,000 placed instances | 22,118 cells and 836 taps at DESKEW_DEPTH 6 | runs/module_receiver_place_2.rst |
-| Top size | about 15,000 placed instances | 34,726 cells at placement (about 6,000 are QN inverters and repair buffers) | runs/top_place_1.rst |
-| Partition utilization | 58% | 58.2% | runs/module_receiver_place_2.rst |
-| Top utilization | 53% | 53% (core sized from it) | runs/top_place_1.rst |
-| Channels between partitions | at most 12 um | 10.152 um | runs/top_place_1.rst |
-| Partition setup at SS, placed | WNS at least -44 ps | rxclk +61.3 ps, core_clk +157.7 ps | runs/module_receiver_place_2.rst |
-| Top setup at SS, placed | WNS at least -44 ps | core_clk -17.9 ps | runs/top_place_1.rst |
-| rxclk insertion and skew | 350 ps, 80 ps | 244 ps mean, 69.6 ps skew at SS (depth 6) | runs/module_receiver_route_1.rst |
-| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | partition only: 190 ps mean, 16.1 ps skew at SS (depth 6) | runs/module_receiver_route_1.rst |
-| cfg_clk insertion | 350 ps | not built | |
-| SLVT share | at most 25% of cells | 3.9% (partition) | runs/module_receiver_place_2.rst |
-| Gray-bus spread and flight | 120 ps, 800 ps | not measured | |
-| Static IR drop | 1.0% partition, 1.5% top | not measured | |
-| Partition routing | no overflow, no DRC | 0 overflow, 0 router and deck violations (depth 6) | runs/module_receiver_route_1.rst |
-| Partition sign-off timing | setup and hold in both modes | setup +52.0 ps, hold +2.9 ps at FF (depth 6) | runs/module_receiver_signoff_1.rst |
-| Sign-off verdict | SIGNOFF PASS | partition FAIL (equivalence on a stale layout, gatesim, power); top not run | runs/module_receiver_signoff_1.rst |
+| Bench runs on RTL | all pass | 11 of 11 | signoff bench check, both levels |
+| Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 29 of 30 and 20 of 20; module_receiver passes | signoff mutants check, doc/verification.rst |
+| Coverage of lines and branches | 90% each | salmon_gbx 100% of lines, 99.5% of branches; module_receiver 100% and 100% | signoff coverage check |
+| Partition size | about 20,000 placed instances | 21,562 cells at synthesis, 28,253 routed (DESKEW_DEPTH 4) | module_receiver_signoff_3 |
+| Top size | about 15,000 placed instances | 28,034 cells at synthesis, 45,981 after the tree (19,437 buffers, about 6,400 QN inverters), open | top_cts_1 |
+| Partition utilization | 58% | 54.6% at the start (core sized at depth 6), 64.9% routed, open | own check targets |
+| Top utilization | 53% | 53.0% at the start, 55.3% after the tree | top_place_3, top_cts_1 |
+| Channels between partitions | at most 12 um | 10.152 um | top_place_3 |
+| Top global route | no overflow over the SRAM band | 461 at placement (was 57,186), 14 after the tree, open | top_groute_2, top_cts_1 |
+| rxclk insertion and skew | 350 ps, 80 ps | at most 272.1 ps, 46.5 ps skew at SS | own check clock_targets on the routed partition |
+| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | 759.9 ps, 180.0 ps at SS after the tree, open | top_cts_1 |
+| cfg_clk insertion | 350 ps | 338.4 ps mean | top_cts_1 |
+| SLVT share | at most 25% of cells | 4.1% partition, 17.1% top | own check targets, top_cts_1 |
+| Gray-bus spread and flight | 120 ps, 800 ps | partition alone 26.8 ps, 183.3 ps at SS; top open | own check gray_bus |
+| Static IR drop | 1.0% partition, 1.5% top | 0.38% partition | module_receiver_signoff_3 |
+| Partition setup and hold at sign-off | met in both modes, 6 ps hold margin kept | setup +68.1 ps; hold +7.9 ps SS, +2.3 ps FF, margin open | module_receiver_signoff_3 |
+| Top setup and hold | met in both modes | setup -155.9 ps at SS after the tree; hold +8.5 ps SS, +4.4 ps FF | top_cts_1 |
+| Partition routing | no overflow, no DRC | 0 overflow, 0 router and deck violations | module_receiver_signoff_3 |
+| Scan chains | 10 a partition, 48 at the top, each shifts | partition's 10 shift on its final netlist, all 48 on the top's placed netlist | make scan-shift-partition, scan-shift-top |
+| Four-state reset | no control output unknown after reset | passes | make fourstate |
+| Sign-off verdict | SIGNOFF PASS | partition OPEN (electrical slew and record listed); top not run | module_receiver_signoff_3 |
+
+## RTL freeze
+
+The RTL is frozen at commit c08f3f2. From then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. The last changes before the freeze were the bank-by-bank release stage (R6, from top_groute_1) and the tracker's turn count after a resynchronisation (from the open branch of the coverage report). The release path from the bank select flops to the output register misses setup by about 115 ps after the top's clock tree (top_cts_1), together with 180 ps of core_clk skew; it is a candidate for a change under the freeze rule if the tree alone does not close it.
 
 ## Tools
 
@@ -41,10 +50,13 @@ The project needs the machine's `signoff` command, which is its sign-off: only S
 
 | Command | Does |
 |---|---|
-| `.ci/run` | the test command: signoff's lock, design, bench and mutants checks on both levels, the partition flow through global placement, `signoff run --early` on both levels and the floorplan and scan target check |
-| `make sim` | the ten bench runs in Verilator |
+| `.ci/run` | the test command: signoff's lock, design, bench, coverage and mutants checks on both levels, the four-state simulation and the own checks' bad cases, the partition flow through global placement, `signoff run --early` on both levels and the floorplan and scan target check |
+| `make sim` | the eleven bench runs in Verilator |
 | `make model` | the two Murphi models |
-| `make partition-place`, `make partition-route`, `make partition-gds` | the partition's flow, stage by stage |
-| `make top-place`, `make top-groute` | the top level's flow |
+| `make partition-place`, `make partition-route`, `make partition-gds`, `make partition-views-final` | the partition's flow, stage by stage, and its views for the top |
+| `make top-place`, `make top-cts`, `make top-groute`, `make top-route`, `make top-gds` | the top level's flow |
+| `make own-checks` | flat timing, the Gray-bus report, and the clock and floorplan targets on the final databases |
+| `make scan-shift-partition`, `make scan-shift-top`, `make fourstate` | the scan shift simulations and the four-state reset simulation |
+| `make signoff` | the release run: both levels from the checkout to GDS, `signoff run` on each, the own checks and the simulations |
 
 Every stage saves its database under `build/`, and a stage is redone only when the content of its inputs changes.

@@ -51,13 +51,13 @@ First review
      - serious
      - The bank columns are split by lane, the partition's hf_data pins are ordered to match, and the read bus is merged bank by bank.
      - top global route congestion map (runs/)
-     - Built in the floorplan. Top not yet routed, open
+     - Built in the RTL (bank-by-bank release chain) and the floorplan. The trial route at placement fell from 57,186 to 461 overflow (top_groute_2), and the route after the tree leaves 14 gcells on M6 over the banks (top_cts_1), open
    * - R7
      - The locked cell counts (40,000 and 30,000) are twice the planned 20,000 and 15,000, so a netlist three times the plan would pass.
      - serious (as reported)
      - None to the locked figure, which is a ceiling at twice each estimate because synthesis settings alone move the count by half. The planned size is held by the project's own count, and DESKEW_DEPTH is set to come nearest it.
      - cell count at first synthesis and at placement (runs/)
-     - Accepted. Depth 4 chosen (Size record), not yet synthesized
+     - Accepted. Depth 4 chosen (Size record). The partition synthesizes to 21,562 cells and the top to 28,034
    * - R8
      - The rxclk domain of a partition holds about 7,050 flops, so seven chains would hold about 1,000 each, above the 900 target.
      - minor

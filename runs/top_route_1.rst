@@ -9,12 +9,17 @@ The route goes ahead all the same, because this pass is to give the complete
 picture of what is left, through the GDS and a full signoff run of the top.
 
 The stage global route now accepts the overflow that ten rounds of rip-up
-leave (``-allow_congestion``). Its setup repair on global-route parasitics
-was taken out: in the first attempt it stood at its first iteration for over
-25 minutes with 4,169 failing endpoints and was stopped. The worst of them
-were the partitions' scan outputs on their way to the west-edge scan ports
-in the functional mode (-1,624 ps) and paths that the core_clk skew
-lengthens. Hold repair stays.
+leave (``-allow_congestion``). Its timing repair on global-route parasitics
+was taken out, and only slew and capacitance are repaired there. In the
+first attempt setup repair stood at its first iteration for over 25 minutes
+with 4,169 failing endpoints and was stopped. The worst of them were the
+partitions' scan outputs on their way to the west-edge scan ports in the
+functional mode (-1,624 ps) and paths that the core_clk skew lengthens. In
+the second attempt hold repair stood at its first iteration for 35 minutes
+with 2,246 failing endpoints (worst -125.3 ps at FF, a scan input of a flit
+writer register) and was stopped too. Hold on the routed top therefore rests
+on the repair after the tree (+4.4 ps at FF on placement parasitics), and
+the misses that global-route parasitics show are left to an ECO.
 
 Global route with ten rounds of rip-up, before repair, from the log::
 

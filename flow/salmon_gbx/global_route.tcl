@@ -31,11 +31,11 @@ estimate_parasitics -global_routing
 report_corner_timing 5_1_grt_before_repair
 
 # repair on global route parasitics
-# Setup repair is left out here. On this route it stood at its first
-# iteration for over 25 minutes with 4,169 endpoints failing, most of them
-# long scan and clock-skew paths that the tree must fix (top_route_1).
+# Only slew and capacitance are repaired here. Setup repair stood at its
+# first iteration for over 25 minutes with 4,169 endpoints failing, and hold
+# repair for 35 minutes with 2,246, so timing is left to the tree and to an
+# ECO on the routed database (top_route_1).
 repair_design
-repair_timing -hold -hold_margin 6 -max_buffer_percent 10 -max_utilization 60
 
 global_route -start_incremental
 legalize

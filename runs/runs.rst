@@ -155,3 +155,11 @@ once global and detailed routing have run.
      - 14 at 5_1_grt, which stopped (14 gcells in the SRAM band)
      - not routed
      - 5,993.5
+   * - top_route_1
+     - global route after the tree, three attempts; repair and the incremental route did not finish, no detailed route
+     - -474.6 (before repair)
+     - -568,919
+     - -125.3 FF (before repair)
+     - 14 (M6 13, M2 1)
+     - not routed
+     - not saved

@@ -31,3 +31,21 @@ Global route with ten rounds of rip-up, before repair, from the log::
     timing 5_1_grt_before_repair slow  setup core_clk     wns   -474.6 ps  tns  -568918.6 ps  failing  4010 of  24179
     timing 5_1_grt_before_repair slow  setup rxclk0       wns  -1623.9 ps  tns   -14454.8 ps  failing     9 of    275
     timing 5_1_grt_before_repair fast  hold  core_clk     wns   -125.3 ps  tns   -59628.5 ps  failing  1647 of  24179
+
+Third attempt
+-------------
+
+With only slew and capacitance repaired, ``repair_design`` found 277 slew
+violations and inserted 413 buffers in 277 nets (area +0.2%), and legalising
+moved cells by up to 40.3 um. The incremental global route that follows
+(``global_route -end_incremental``) then ran for 53 minutes. It disabled the
+non-default rule of the core_clk register root (``clknet_0_core_clock_regs``)
+and of a flit writer's gated clock to reduce congestion, and had not
+finished when it was stopped, so no ``5_1_grt`` database was saved and
+detailed routing was not started.
+
+Every attempt spent about 20 minutes in the first global route alone, and
+the incremental route after repair did not converge in the time left. The
+overflow over the banks is the first thing to remove in the next pass
+(fewer nets on M6 over the banks, or the clock nets' double-spaced rule
+kept off that band), ahead of the clock tree and the timing.

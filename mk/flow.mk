@@ -137,26 +137,29 @@ partition-global-place: $(PARTITION_BUILD)/3_3_place_gp.odb
 partition-scan-stitch: $(PARTITION_BUILD)/3_4_scan_stitch.odb
 partition-place: $(PARTITION_BUILD)/3_5_place_dp.odb
 
-# abstract views for the top, one corner a session
-PARTITION_VIEWS := $(PARTITION_BUILD)/views/$(PARTITION)_slow.lib $(PARTITION_BUILD)/views/$(PARTITION)_typical.lib $(PARTITION_BUILD)/views/$(PARTITION)_fast.lib
+# abstract views of the placed partition, one corner a session
+# They go to views_place, so that they never stand in for the routed views
+# in views, which the top's layout and sign-off read.
+PARTITION_PLACE_VIEWS := $(PARTITION_BUILD)/views_place
+PARTITION_VIEWS := $(foreach view,slow typical fast,$(PARTITION_PLACE_VIEWS)/$(PARTITION)_$(view).lib)
 
 PARTITION_VIEWS_TCL := $(PARTITION_FLOW)/views_common.tcl $(COMMON_TCL) $(PARTITION_SDC)
 
 $(PARTITION_BUILD)/digests/views: $(PARTITION_BUILD)/3_5_place_dp.odb FORCE
 	$(call stage_digest,$< $(PARTITION_FLOW)/views.tcl $(PARTITION_VIEWS_TCL))
 
-$(PARTITION_BUILD)/views/$(PARTITION)_slow.lib: $(PARTITION_BUILD)/digests/views
-	$(call stage_run,views,VIEW_CORNER=SS)
+$(PARTITION_PLACE_VIEWS)/$(PARTITION)_slow.lib: $(PARTITION_BUILD)/digests/views
+	$(call stage_run,views,VIEW_CORNER=SS VIEW_DIR=views_place)
 
-$(PARTITION_BUILD)/views/$(PARTITION)_typical.lib: $(PARTITION_BUILD)/digests/views
-	$(call stage_run,views,VIEW_CORNER=TT)
+$(PARTITION_PLACE_VIEWS)/$(PARTITION)_typical.lib: $(PARTITION_BUILD)/digests/views
+	$(call stage_run,views,VIEW_CORNER=TT VIEW_DIR=views_place)
 
-$(PARTITION_BUILD)/views/$(PARTITION)_fast.lib: $(PARTITION_BUILD)/digests/views
-	$(call stage_run,views,VIEW_CORNER=FF)
+$(PARTITION_PLACE_VIEWS)/$(PARTITION)_fast.lib: $(PARTITION_BUILD)/digests/views
+	$(call stage_run,views,VIEW_CORNER=FF VIEW_DIR=views_place)
 
-$(PARTITION_BUILD)/views/$(PARTITION).lef: $(PARTITION_BUILD)/views/$(PARTITION)_slow.lib
+$(PARTITION_PLACE_VIEWS)/$(PARTITION).lef: $(PARTITION_PLACE_VIEWS)/$(PARTITION)_slow.lib
 
-partition-views: $(PARTITION_VIEWS) $(PARTITION_BUILD)/views/$(PARTITION).lef
+partition-views: $(PARTITION_VIEWS) $(PARTITION_PLACE_VIEWS)/$(PARTITION).lef
 
 # continuous integration
 ci-partition-place: $(PARTITION_BUILD)/3_4_scan_stitch.odb
@@ -274,7 +277,7 @@ $(PARTITION_BUILD)/digests/views_final: $(PARTITION_BUILD)/6_final.odb FORCE
 	$(call stage_digest,$< $(PARTITION_BUILD)/6_final.spef $(PARTITION_FLOW)/views_final.tcl $(PARTITION_VIEWS_TCL))
 
 $(PARTITION_BUILD)/views/final_%.done: $(PARTITION_BUILD)/digests/views_final
-	$(call stage_run,views_final,VIEW_CORNER=$*)
+	$(call stage_run,views_final,VIEW_CORNER=$* VIEW_DIR=views)
 	touch $@
 
 partition-views-final: $(PARTITION_FINAL_VIEWS)

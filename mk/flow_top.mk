@@ -12,9 +12,11 @@ TOP_SHIFT_SDC := constraints/$(TOP)_shift.sdc
 # DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Synthesis needs only the partition's ports, so it takes the stand-in
-# abstract until the partition has views. Layout takes the routed views.
-TOP_SYNTH_VIEWS = $(if $(wildcard $(PARTITION_BUILD)/views/$(PARTITION).lef),$(PARTITION_BUILD)/views,$(TOP_BUILD)/abstract)
+# Synthesis needs only the partition's ports, so it takes the routed views,
+# else those of the placed partition, else the stand-in abstract. Layout
+# takes the routed views.
+TOP_SYNTH_VIEWS = $(or $(patsubst %/$(PARTITION).lef,%,$(firstword $(wildcard \
+  $(PARTITION_BUILD)/views/$(PARTITION).lef $(PARTITION_PLACE_VIEWS)/$(PARTITION).lef))),$(TOP_BUILD)/abstract)
 TOP_RECEIVER_VIEWS := $(PARTITION_BUILD)/views
 TOP_RECEIVER_FILES := $(addprefix $(TOP_RECEIVER_VIEWS)/$(PARTITION),.lef _slow.lib _typical.lib _fast.lib)
 

@@ -1,7 +1,7 @@
 source $::env(PROJECT)/flow/module_receiver/views_common.tcl
 
 open_stage 3_5_place_dp $corner
-set sdc $build_dir/views/${design}_views.sdc
+set sdc $view_dir/${design}_views.sdc
 write_view_constraints $sdc
 read_constraints $sdc
 source $kit_dir/setRC.tcl

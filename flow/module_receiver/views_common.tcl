@@ -5,7 +5,9 @@ set_thread_count $::env(FLOW_THREADS)
 # clock-to-output.
 set corner $::env(VIEW_CORNER)
 set view [dict get {SS slow TT typical FF fast} $corner]
-file mkdir $build_dir/views
+# views of the placement stage go to views_place, routed ones to views
+set view_dir $build_dir/$::env(VIEW_DIR)
+file mkdir $view_dir
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the views are timed from the constraints without port drivers.
@@ -22,9 +24,9 @@ proc write_view_constraints {sdc} {
 }
 
 proc write_views {} {
-  global build_dir design view
-  write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/views/${design}_$view.lib
+  global view_dir design view
+  write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
   if {$view eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   }
 }

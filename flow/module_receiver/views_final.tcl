@@ -1,7 +1,7 @@
 source $::env(PROJECT)/flow/module_receiver/views_common.tcl
 
 open_stage 6_final $corner
-set sdc $build_dir/views/${design}_final_views.sdc
+set sdc $view_dir/${design}_final_views.sdc
 write_view_constraints $sdc
 set ::clock_tree_built 1
 read_constraints $sdc

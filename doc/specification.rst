@@ -391,16 +391,16 @@ Coordinates are on the die.
      - 65.88 to 71.28
    * - Bank 0 macros
      - 35.762 to 102.262
-     - 71.28 to 164.88
+     - 71.28 to 166.176
    * - Bank 1 macros
      - 170.978 to 237.478
-     - 71.28 to 164.88
+     - 71.28 to 166.176
    * - Bank 2 macros
      - 306.194 to 372.694
-     - 71.28 to 164.88
+     - 71.28 to 166.176
    * - Bank 3 macros
      - 441.41 to 507.91
-     - 71.28 to 164.88
+     - 71.28 to 166.176
    * - Tracker channel (tracker, axil_regs)
      - 237.478 to 306.194
      - 71.28 to 166.59
@@ -411,7 +411,7 @@ Coordinates are on the die.
      - 538.192 to 659.232
      - 5.4 to 42.16
 
-The core's height is the south port band (6.48 um), the partitions (57.24 um), the gap (5.4 um), two macro rows (2 x 46.8 = 93.6 um) and a north margin of 1.71 um. The macro rows start on the 2.16 um grid below the core's top edge. The width is a west margin of 4.32 um for the scan port buffers, four partitions of 125.064 um with three channels of 10.152 um (the statement of work allows 12 um), and the east region of 122.04 um. Partition origins sit on a 0.432 x 2.16 um grid, so that the partition's pins stay on the top's tracks.
+The core's height is the south port band (6.48 um), the partitions (57.24 um), the gap (5.4 um), two macro rows (2 x 46.8 = 93.6 um) 1.296 um apart, and a north margin of 0.414 um. The lower macro row starts on the 2.16 um grid. The gap between the rows is a multiple of 0.144 um, so that the upper row's pins keep the M2 and M4 tracks of the lower row; with the rows abutted, the lowest pin of each upper macro touched the obstruction of the macro below, and detailed routing left one M4 spacing violation there for each upper macro (top_route_3). The width is a west margin of 4.32 um for the scan port buffers, four partitions of 125.064 um with three channels of 10.152 um (the statement of work allows 12 um), and the east region of 122.04 um. Partition origins sit on a 0.432 x 2.16 um grid, so that the partition's pins stay on the top's tracks.
 
 Partitions and banks
 ~~~~~~~~~~~~~~~~~~~~
@@ -446,7 +446,11 @@ core_clk enters at the north edge over the tracker channel, where its port buffe
 
 The 16 SRAM clock pins and the four partitions' core_clk pins are kept off the tree while it is built. Each then takes a buffer beside its pin, fed from a branch buffer beside a tree buffer, and is balanced in the same way. The SRAMs are clocked 35 ps ahead of the registers, for the hold of their inputs, and the partitions' flops, counted with the partitions' own insertion delay, are centred 10 ps after them. The targets are an insertion of at most 595 ps from the pin and a skew of at most 100 ps across the hierarchy, SRAM clock pins included. cfg_clk serves only axil_regs, with an insertion of at most 350 ps.
 
-Each rxclk goes from its pin, in the middle of its module's pin group, through the scan clock_mux into its partition, whose rxclk pin is directly above. Inside the partition the insertion is at most 350 ps from the partition pin and the skew at most 80 ps, with the capture flops along the south edge. scan_clk reaches every clock_mux from the west edge and has no insertion target.
+Each rxclk goes from its pin, in the middle of its module's pin group, through the scan clock_mux into its partition, whose rxclk pin is directly above. Inside the partition the insertion is at most 350 ps from the partition pin and the skew at most 80 ps, with the capture flops along the south edge.
+
+Routed wires spread the core_clk leaves again, because the top crosses the partitions on M7 only and the tree's long nets run around them and along the channel between the partitions and the banks. A stage after the shift-mode repair (grt_balance.tcl) therefore routes the top globally, balances the register groups and the macro clock pins once more on global-route parasitics to the 99th percentile of their ends, with the same offsets, and leaves the placement to a fresh global route.
+
+Each clock_mux is an AO21 that takes scan_clk AND scan_mode at one input and NOT scan_mode at another. Both nets run from the west edge in two lines of repeaters, one every 60 um: one line along the channel south of the partitions to the four rxclk muxes, and one along the channel between the partitions and the banks and then north between banks 1 and 2 to the core_clk and cfg_clk muxes. scan_clk has no insertion target. In shift every tree carries scan_clk, and the core_clk tree is the deepest, so each other mux takes a chain of delay buffers at its scan input until the mean scan_clk arrival at its tree's registers, the partitions' flops counted with the partitions' own insertion, is within 15 ps of that of the core_clk registers at SS. Shift data then launch and capture on one balanced clock, and hold repair in shift needs far fewer buffers. The functional clocks do not pass these chains.
 
 Scan
 ----

@@ -25,7 +25,7 @@ TOP_RECEIVER_FILES := $(addprefix $(TOP_RECEIVER_VIEWS)/$(PARTITION),.lef _slow.
 TOP_PARTITION_TARGETS ?= $(PARTITION_FINAL_VIEWS) $(PARTITION_BUILD)/6_final.gds
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-place-groute top-cts
-.PHONY: top-groute top-route top-final top-gds top-pins
+.PHONY: top-grt-balance top-groute top-route top-final top-eco top-gds top-pins
 
 define top_digest
 	mkdir -p $(TOP_BUILD)/digests
@@ -124,7 +124,7 @@ top-place-groute: $(TOP_BUILD)/reports/3_4_place_groute.rpt
 
 # clock trees and repair after them
 $(TOP_BUILD)/digests/4_1_cts: $(TOP_BUILD)/3_3_place_dp.odb FORCE
-	$(call top_digest,$< $(TOP_FLOW)/cts.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
+	$(call top_digest,$< $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
 
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/digests/4_1_cts
 	$(call top_run,cts)
@@ -143,9 +143,19 @@ $(TOP_BUILD)/4_3_shift_hold.odb: $(TOP_BUILD)/digests/4_3_shift_hold
 
 top-cts: $(TOP_BUILD)/4_3_shift_hold.odb
 
+# core_clk leaves balanced again on global-route parasitics
+$(TOP_BUILD)/digests/4_4_grt_balance: $(TOP_BUILD)/4_3_shift_hold.odb FORCE
+	$(call top_digest,$< $(TOP_FLOW)/grt_balance.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/groute_setup.tcl \
+	  $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
+
+$(TOP_BUILD)/4_4_grt_balance.odb: $(TOP_BUILD)/digests/4_4_grt_balance
+	$(call top_run,grt_balance)
+
+top-grt-balance: $(TOP_BUILD)/4_4_grt_balance.odb
+
 # routing
-$(TOP_BUILD)/digests/5_1_grt: $(TOP_BUILD)/4_3_shift_hold.odb FORCE
-	$(call top_digest,$< $(TOP_FLOW)/global_route.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
+$(TOP_BUILD)/digests/5_1_grt: $(TOP_BUILD)/4_4_grt_balance.odb FORCE
+	$(call top_digest,$< $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/groute_setup.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/digests/5_1_grt
 	mkdir -p $(TOP_BUILD)/pictures

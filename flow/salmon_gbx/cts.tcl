@@ -9,9 +9,8 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source $::env(PROJECT)/flow/salmon_gbx/clock_balance.tcl
+set balance_parasitics placement
 
 # clock port buffers, muxes and gates
 # Synthesis maps each clock_mux to an AO21x1 and clock_gate to ICGx1 in RVT,
@@ -34,6 +33,13 @@ foreach port {core_clk cfg_clk phy0_rxclk phy1_rxclk phy2_rxclk phy3_rxclk} {
         if {$port eq "core_clk"} {
           set core_mux $mux
         }
+        # AO21 is A1 & A2 | B: the port's clock takes A1 or A2, the other
+        # one the select and B the scan clock.
+        set clock_pin [[$iterm getMTerm] getName]
+        if {$clock_pin eq "B"} {
+          error "[$mux getName] takes its functional clock at B"
+        }
+        dict set mux_select_pin $mux [expr {$clock_pin eq "A1" ? "A2" : "A1"}]
         $mux setLocation [expr {$pin_x + 1000}] [expr {$pin_y + $inward}]
         dict set mux_places $mux [$mux getLocation]
       }
@@ -55,12 +61,16 @@ foreach inst [$block getInsts] {
 # every cluster of at most $gate_cluster registers, by recursive halving of
 # its registers along the wider spread, and each copy stands at the centre of
 # its cluster. The copies share the enable and test enable, so the gated
-# registers sit one gate below a leaf of the main tree.
+# registers sit one gate below a leaf of the main tree. A cluster is also
+# halved while its registers span more than $gate_span um in x and y
+# together: in top_route_3 clusters of up to 130 um gave 45 clock pins over
+# the 60 ps clock slew limit, the worst 142 ps.
 set gate_cluster 24
+set gate_span 40
 
 proc halve {pins} {
-  global gate_cluster
-  if {[llength $pins] <= $gate_cluster} {
+  global gate_cluster gate_span block
+  if {[llength $pins] < 2} {
     return [list $pins]
   }
   set points {}
@@ -72,6 +82,10 @@ proc halve {pins} {
   set ys [lmap p $points {lindex $p 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {($width + $height) / double([$block getDbUnitsPerMicron])}]
+  if {[llength $pins] <= $gate_cluster && $span <= $gate_span} {
+    return [list $pins]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lmap p [lsort -integer -index $axis $points] {lindex $p 0}]
   set half [expr {[llength $sorted] / 2}]
@@ -177,54 +191,137 @@ insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets [[[$core_mux findIT
   -location [list [expr {$mux_x / double($dbu) + 2.0}] [expr {$mux_y / double($dbu)}]] \
   -buffer_name core_clock_drive -net_name core_clock_trunk
 [[$core_mux findITerm Y] getNet] setSigType CLOCK
+
+# scan clock and clock select lines
+# Each clock mux is an AO21 whose B input takes scan_clk AND scan_mode and
+# whose A1 takes NOT scan_mode. Both nets run from the west edge to the six
+# muxes at their pins, over 1 mm of wire. Driven by one gate each, they
+# read 2.9 ns of slew at the mux inputs at SS in top_signoff_1. Each net
+# now runs in two lines of repeaters, one along the channel south of the
+# partitions to the rxclk muxes and one along the channel between the
+# partitions and the banks and then north between banks 1 and 2 to the
+# core_clk and cfg_clk muxes, with a repeater every 60 um and each mux fed
+# by the nearest repeater.
+set scan_net [[$core_mux findITerm B] getNet]
+set select_net [[$core_mux findITerm [dict get $mux_select_pin $core_mux]] getNet]
+dict for {mux select_pin} $mux_select_pin {
+  if {[[$mux findITerm B] getNet] ne $scan_net || [[$mux findITerm $select_pin] getNet] ne $select_net} {
+    error "[$mux getName] does not share the scan clock and select nets of [$core_mux getName]"
+  }
+}
+set west [expr {3.0 * $dbu}]
+foreach net [list $scan_net $select_net] master {AND2x6_ASAP7_75t_L INVx6_ASAP7_75t_L} {
+  set gate [[$net getFirstOutput] getInst]
+  $gate swapMaster [$db findMaster $master]
+  set port_y [lindex [centre [[$block findBTerm scan_mode] getBBox]] 1]
+  $gate setLocation [expr {int($west)}] [expr {int($port_y)}]
+}
+
+# points every $step um along a path of corners in um, the path's end last
+proc path_points {corners step} {
+  set points {}
+  set travelled 0.0
+  set next $step
+  for {set i 1} {$i < [llength $corners]} {incr i} {
+    lassign [lindex $corners [expr {$i - 1}]] x0 y0
+    lassign [lindex $corners $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$next <= $travelled + $length} {
+      set f [expr {($next - $travelled) / $length}]
+      lappend points [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+      set next [expr {$next + $step}]
+    }
+    set travelled [expr {$travelled + $length}]
+  }
+  lassign [lindex $corners end] x y
+  if {[llength $points] == 0 || [lindex $points end] ne [list $x $y]} {
+    lappend points [list $x $y]
+  }
+  return $points
+}
+
+# Builds the line from its far end back to the source: each repeater
+# drives the next one out and the mux pins nearest to it.
+proc repeater_line {net corners mux_pins name} {
+  global dbu block db
+  set points [path_points $corners 60.0]
+  set taps [dict create]
+  foreach pin $mux_pins {
+    lassign [centre [$pin getBBox]] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set best 1e30
+    set index 0
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    dict lappend taps $nearest $pin
+  }
+  set master [$db findMaster BUFx6f_ASAP7_75t_L]
+  set next ""
+  for {set i [expr {[llength $points] - 1}]} {$i >= 0} {incr i -1} {
+    set loads [expr {[dict exists $taps $i] ? [dict get $taps $i] : {}}]
+    if {$next ne ""} {
+      lappend loads [$next findITerm A]
+    }
+    if {[llength $loads] == 0} continue
+    lassign [lindex $points $i] x y
+    set buffer [odb::dbInst_create $block $master ${name}_$i]
+    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set line_net [odb::dbNet_create $block ${name}_net_$i]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $line_net
+    foreach load $loads {
+      $load disconnect
+      $load connect $line_net
+    }
+    set next $buffer
+  }
+}
+
+set south_muxes {}
+set north_muxes {}
+dict for {mux place} $mux_places {
+  if {[lindex $place 1] < $die_top / 2} {
+    lappend south_muxes $mux
+  } else {
+    lappend north_muxes $mux
+  }
+}
+set source_y [expr {[lindex [centre [[$block findBTerm scan_mode] getBBox]] 1] / double($dbu)}]
+set south_x [expr {[tcl::mathfunc::max {*}[lmap mux $south_muxes {lindex [dict get $mux_places $mux] 0}]] / double($dbu)}]
+set north_x [expr {[lindex [dict get $mux_places [lindex $north_muxes 0]] 0] / double($dbu)}]
+set north_y [expr {[lindex [dict get $mux_places [lindex $north_muxes 0]] 1] / double($dbu) - 2.0}]
+# the channel south of the partitions and the one between them and the banks
+set south_channel 4.5
+set band_channel 68.6
+proc line_pin {mux kind} {
+  global mux_select_pin
+  return [$mux findITerm [expr {$kind eq "scan" ? "B" : [dict get $mux_select_pin $mux]}]]
+}
+foreach net [list $scan_net $select_net] kind {scan select} name {scan_clock_line select_line} {
+  repeater_line $net [list [list 3.0 $source_y] [list 3.0 $south_channel] [list $south_x $south_channel]] \
+    [lmap mux $south_muxes {line_pin $mux $kind}] ${name}_south
+  repeater_line $net [list [list 3.0 $source_y] [list 3.0 $band_channel] [list $north_x $band_channel] [list $north_x $north_y]] \
+    [lmap mux $north_muxes {line_pin $mux $kind}] ${name}_north
+}
 legalize
 
-# register groups
-# A group is a gate copy with its registers, or an ungated register, and its
-# end is the latest arrival among its registers. The builder balances the
-# levels of its tree but not the gate copies, which bring their registers 40
-# to 80 ps after the ungated ones on the same leaf, and its wire repair
-# leaves some leaves late.
+# register groups (clock_balance.tcl)
 set_propagated_clock [all_clocks]
-proc core_arrival {pin} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times core_clk]} {
-    return ""
-  }
-  return [sta::time_sta_ui [lindex [dict values [dict get $times core_clk]] 0]]
-}
-
-set registers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && ![string match ICG* [$master getName]] && [$inst findITerm CLK] ne "NULL"} {
-    lappend registers $inst
-  }
-}
-
-proc group_ends {} {
-  global registers
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set ends [dict create]
-  foreach inst $registers {
-    set arrival [core_arrival [get_pins [$inst getName]/CLK]]
-    if {$arrival eq ""} continue
-    set clock_pin [$inst findITerm CLK]
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      set clock_pin [[$driver getInst] findITerm CLK]
-    }
-    if {![dict exists $ends $clock_pin] || [dict get $ends $clock_pin] < $arrival} {
-      dict set ends $clock_pin $arrival
-    }
-  }
-  return $ends
-}
+set registers [top_registers]
 
 # The registers are balanced below to the 99th percentile of the group ends.
-set ends [lsort -real [dict values [group_ends]]]
-set target [lindex $ends [expr {int(0.99 * ([llength $ends] - 1))}]]
+set ends [group_ends $registers]
+set target [balance_target $ends]
+set ends [lsort -real [dict values $ends]]
 puts [format "register groups: %d, end %.1f to %.1f ps, target %.1f ps" \
   [llength $ends] [lindex $ends 0] [lindex $ends end] $target]
 
@@ -232,17 +329,11 @@ puts [format "register groups: %d, end %.1f to %.1f ps, target %.1f ps" \
 # Each SRAM and partition has a buffer of its own beside its pin, which takes
 # the clock from a branch buffer beside a tree buffer where it arrives at
 # its target, so that the long wire loads no register's net. The wire is
-# counted at 0.5 ps/um, as the repair splits it. The SRAM inputs
-# need about 50 ps of hold and come from the writers' gated registers, so
-# the SRAMs are clocked 35 ps ahead of the registers. The partitions'
-# outputs into the writers' input registers want the partitions a little
-# late, so their flops are centred 10 ps after the registers. Both offsets
-# keep the skew across the hierarchy within 100 ps. Each buffer is hung
-# 20 ps early, and the balancing below brings it to its target.
-lassign [partition_insertion slow] inner_min inner_max
-set partition_target [expr {$target - ($inner_min + $inner_max) / 2 + 10.0}]
-set sram_target [expr {$target - 35.0}]
-set macro_targets [dict create]
+# counted at 0.5 ps/um, as the repair splits it. The targets are those of
+# clock_balance.tcl. Each buffer is hung 20 ps early, and the balancing
+# below brings it to its target.
+set partition_target [partition_target $target]
+set sram_target [sram_target $target]
 
 set taps {}
 foreach inst [$block getInsts] {
@@ -298,62 +389,19 @@ foreach inst $srams {
   set box [$inst getBBox]
   set outward [expr {$x - [$box xMin] < [$box xMax] - $x ? -4000 : 4000}]
   hang [$inst getName]_clock [expr {int($x + $outward)}] [expr {int($y)}] [expr {$sram_target - 20.0}] [list $pin]
-  dict set macro_targets $pin $sram_target
 }
 foreach inst $partitions {
   set pin [$inst findITerm core_clk]
   lassign [centre [$pin getBBox]] x y
   regexp {(\d)$} [$inst getName] -> m
   hang partition_clock_$m [expr {int($x + 2000)}] [expr {int($y + 3 * $row_height)}] [expr {$partition_target - 20.0}] [list $pin]
-  dict set macro_targets $pin $partition_target
 }
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 100
 legalize
 
-# leaf balancing
-# Each group that ends more than 10 ps before the target, and each SRAM or
-# partition clock pin more than 10 ps before its own, gets a buffer of its
-# own ahead of it, round by round. The buffer is sized to its loads, so that
-# each step adds about 25 ps.
-set added 0
-for {set round 1} {$round <= 10} {incr round} {
-  set group_end [group_ends]
-  set ends [lsort -real [dict values $group_end]]
-  set early [dict create]
-  dict for {clock_pin arrival} $group_end {
-    if {$arrival < $target - 10.0} {
-      dict lappend early [[$clock_pin getNet] getName] $clock_pin
-    }
-  }
-  dict for {clock_pin pin_target} $macro_targets {
-    set name "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"
-    if {[core_arrival [get_pins $name]] < $pin_target - 10.0} {
-      dict lappend early [[$clock_pin getNet] getName] $clock_pin
-    }
-  }
-  puts [format "leaf balancing: round %d, groups end %.1f to %.1f ps, %d nets with early groups" \
-    $round [lindex $ends 0] [lindex $ends end] [dict size $early]]
-  if {[dict size $early] == 0} break
-  dict for {net_name pins} $early {
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-      lassign [centre [$pin getBBox]] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
-    set load_pins [lmap pin $pins {get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
-    set size [expr {[llength $pins] <= 4 ? 4 : [llength $pins] <= 12 ? 8 : 12}]
-    insert_buffer -buffer_cell BUFx${size}_ASAP7_75t_L -net [get_nets $net_name] -load_pins $load_pins \
-      -location [list $x $y] -buffer_name leaf_delay_$added -net_name leaf_delay_net_$added
-    [[lindex $pins 0] getNet] setSigType CLOCK
-    incr added
-  }
-}
-puts "leaf balancing: $added buffers"
+# leaf balancing (clock_balance.tcl)
+balance_leaves $registers $target [macro_targets $target] 10 leaf_delay
 legalize
 
 # cfg_clk held back

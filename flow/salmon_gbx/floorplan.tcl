@@ -92,17 +92,26 @@ puts $report [format "east region     from x = %.3f um" [expr {$partition_x(3) +
 # SRAM banks in the north band
 # Bank m sits centred over partition m: the west column R0 with its pins
 # west, the east column MY with its pins east, lower row words 0 and 1.
+# The upper row stands 1.296 um above the lower one. Abutted, the lowest
+# pin of each upper SRAM (read_data[0], M4) touched the obstruction of the
+# SRAM below it, and detailed routing left one M4 spacing violation there
+# for each upper SRAM (top_route_3). The gap is a multiple of 0.144 um, so
+# the upper row's pins keep the M2 and M4 tracks of the lower row.
 set sram_master [$db findMaster fakeram7_64x256]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
-set lower_y [snap_down [expr {$core_ury - 2 * $sram_height}] 2.16]
+set sram_gap 1.296
+set lower_y [snap_down [expr {$core_ury - 2 * $sram_height - $sram_gap}] 2.16]
+if {$lower_y + 2 * $sram_height + $sram_gap > $core_ury} {
+  error "the SRAM rows do not fit below the core's top edge"
+}
 set placed_srams 0
 foreach inst [$block getInsts] {
   if {![regexp {g_module\\?\[(\d)\\?\]\.u_rob_bank\.u_(west|east)_(lower|upper)} [$inst getName] -> m column row]} {
     continue
   }
   set centre [expr {$partition_x($m) + $partition_width / 2}]
-  set y [expr {$row eq "lower" ? $lower_y : $lower_y + $sram_height}]
+  set y [expr {$row eq "lower" ? $lower_y : $lower_y + $sram_height + $sram_gap}]
   set x [snap_up $centre 0.054]
   set orientation MY
   if {$column eq "west"} {
@@ -115,7 +124,7 @@ foreach inst [$block getInsts] {
 if {$placed_srams != 16} {
   error "$placed_srams of 16 SRAM macros found in the banks"
 }
-puts $report [format "SRAM rows       y = %.3f and %.3f um" $lower_y [expr {$lower_y + $sram_height}]]
+puts $report [format "SRAM rows       y = %.3f and %.3f um" $lower_y [expr {$lower_y + $sram_height + $sram_gap}]]
 
 # release output register beside the DSP pins
 # The placer otherwise draws these flops west towards the banks, and the
@@ -143,7 +152,7 @@ close $report
 # then cross each bank once on their way east, as do lanes 4 to 7.
 set strip_width 5.0
 set halo 2.0
-set band_top [expr {$lower_y + 2 * $sram_height}]
+set band_top [expr {$lower_y + 2 * $sram_height + $sram_gap}]
 set strip_boxes {}
 foreach inst [$block getInsts] {
   if {![regexp {g_module\\?\[(\d)\\?\]\.u_rob_bank\.u_(west|east)_lower} [$inst getName] -> m column]} {

@@ -10,8 +10,12 @@ estimate_parasitics -placement
 
 # repair at SS and FF
 # The SRAM inputs and the few cfg_clk to core_clk bits take most of the hold
-# buffers. The margin covers the change to routed parasitics.
-repair_design
+# buffers. The margin covers the change to routed parasitics. Slew is
+# repaired to 70% of the limit: repaired to the limit on placement
+# parasitics, 695 pins of the routed top read over it at SS in
+# top_signoff_1, most of them on the release chain's select nets and the
+# clock gate copies' enables.
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 60
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40 -max_utilization 60
 

@@ -203,3 +203,11 @@ once global and detailed routing have run.
      - 21 at global route
      - 0 (deck)
      - 6,037.1
+   * - top_signoff_2
+     - complete full signoff run of the routed top of top_route_3: SIGNOFF FAIL (routing, ir, record), open slack, clocks, electrical, levels
+     - -338.1
+     - not read
+     - -89.8 FF
+     - 21 at global route
+     - 8 (routing check, M4 at the SRAM rows); 0 (deck)
+     - 6,037.2

@@ -41,3 +41,5 @@ From the log::
     fail slew/func/SS: 694 pins over; worst _20975_/A1 2.857 ns (at most 0.32), _20974_/A1 2.803 ns (at most 0.32)
 
 Each miss stands in signoff/pending with its cause.
+
+The same layout's complete run is recorded in runs/top_signoff_2.rst.

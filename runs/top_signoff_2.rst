@@ -51,8 +51,16 @@ The worst drop of both rails lies in the 5.4 um channel between partition 3
 and the lower SRAM row of bank 3 (x = 491 to 496 um, y = 68.6 um), at two
 long-wire buffers that stand in that channel: wire19789, a BUFx16f of the
 core_clk tree, and wire19754, a BUFx12f on the release bus. Between the halos of the partitions and the SRAMs the
-channel has standard-cell rows only 1.4 um high. The drop map was not read
-further in this run, so how the grid feeds that channel is not yet known.
+channel has standard-cell rows only 1.4 um high. Read from
+``ir/VDD.voltage.csv`` of the run, 1,507 of the top's 51,542 non-filler
+instances and macros (2.9%) see more than 1.5% on VDD; besides this channel, the
+worst 40 x 10 um areas lie along the same channel over partitions 2 and 3
+(2.2 to 2.3%), and the supply point of partition 1 reads 2.29%, to which
+the partition's own 0.39% adds. The
+drop is therefore not the channel's alone. The grid's top straps, 1.6 um
+on M8 and M9 at a pitch of 21.6 um, carry each bump's current sideways,
+and M9 reads 0.4 ohm a square in sign-off, so they are the first candidate;
+this has not been tried yet.
 
 The routing violations are those of runs/top_route_3.rst; the floorplan
 now leaves 1.296 um between the SRAM rows. The record check needs a run

@@ -229,13 +229,17 @@ partition-final: $(PARTITION_BUILD)/6_final.odb
 # The stage does not feed 6_final yet, because its detailed route stops on
 # DRT-1231 (runs/module_receiver_eco_1.rst).
 $(PARTITION_BUILD)/digests/5_3_fill_spef: $(PARTITION_BUILD)/5_3_fill.odb FORCE
-	$(call stage_digest,$< $(PARTITION_FLOW)/extract.tcl $(COMMON_TCL))
+	$(call stage_digest,$< flow/common/extract.tcl $(COMMON_TCL))
 
 $(PARTITION_BUILD)/5_3_fill.spef: $(PARTITION_BUILD)/digests/5_3_fill_spef
-	$(call stage_run,extract,,5_3_fill_spef)
+	mkdir -p $(PARTITION_BUILD)/logs
+	FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(PARTITION_BUILD) DESIGN_NAME=$(PARTITION) PROJECT=$(PROJECT) \
+	  FLOW_THREADS=$(FLOW_THREADS) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/common/extract.tcl \
+	  > $(PARTITION_BUILD)/logs/5_3_fill_spef.log 2>&1 \
+	  || (tail -40 $(PARTITION_BUILD)/logs/5_3_fill_spef.log; exit 1)
 
 $(PARTITION_BUILD)/digests/6_1_eco: $(PARTITION_BUILD)/5_3_fill.odb $(PARTITION_BUILD)/5_3_fill.spef FORCE
-	$(call stage_digest,$(filter-out FORCE,$^) $(PARTITION_FLOW)/eco.tcl $(POST_TREE_TCL))
+	$(call stage_digest,$(filter-out FORCE,$^) $(PARTITION_FLOW)/eco.tcl flow/common/eco.tcl $(POST_TREE_TCL))
 
 $(PARTITION_BUILD)/6_1_eco.odb: $(PARTITION_BUILD)/digests/6_1_eco
 	$(call stage_run,eco)

@@ -185,6 +185,30 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/digests/6_final
 
 top-final: $(TOP_BUILD)/6_final.odb
 
+# slew and hold repair on the routed database, from its extracted parasitics
+# The stage does not feed 6_final yet: on the routed top of top_route_3 it
+# ran through repair, legalisation and the global route, and its detailed
+# route was stopped 30% into the first pass (8 minutes, 21 GB) to keep
+# memory for another route.
+$(TOP_BUILD)/digests/5_3_fill_spef: $(TOP_BUILD)/5_3_fill.odb FORCE
+	$(call top_digest,$< flow/common/extract.tcl flow/common/setup.tcl)
+
+$(TOP_BUILD)/5_3_fill.spef: $(TOP_BUILD)/digests/5_3_fill_spef
+	mkdir -p $(TOP_BUILD)/logs
+	FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(TOP_BUILD) DESIGN_NAME=$(TOP) PROJECT=$(PROJECT) \
+	  FLOW_THREADS=$(TOP_THREADS) openroad -exit -no_splash -threads $(TOP_THREADS) flow/common/extract.tcl \
+	  > $(TOP_BUILD)/logs/5_3_fill_spef.log 2>&1 \
+	  || (tail -40 $(TOP_BUILD)/logs/5_3_fill_spef.log; exit 1)
+
+$(TOP_BUILD)/digests/6_1_eco: $(TOP_BUILD)/5_3_fill.odb $(TOP_BUILD)/5_3_fill.spef FORCE
+	$(call top_digest,$(filter-out FORCE,$^) $(TOP_FLOW)/eco.tcl flow/common/eco.tcl \
+	  $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
+
+$(TOP_BUILD)/6_1_eco.odb: $(TOP_BUILD)/digests/6_1_eco
+	$(call top_run,eco)
+
+top-eco: $(TOP_BUILD)/6_1_eco.odb
+
 # GDS, merged from the DEF, the cells' layouts and the partition's GDS
 # The technology file names its LEFs relative to the DEF's folder, so it is
 # written there. The platform ships no layout of the SRAM macro, which stays

@@ -13,13 +13,23 @@ top_global_route
 estimate_parasitics -global_routing
 report_corner_timing 5_1_grt_before_repair
 
-# no repair on global route parasitics
-# Setup repair here stood at its first iteration for over 25 minutes with
-# 4,169 endpoints failing, hold repair for 35 minutes with 2,246, and after
-# slew repair alone (413 buffers) the incremental global route ran 53
-# minutes without finishing (top_route_1). The route therefore keeps the
-# netlist of the tree stage, and what global-route parasitics show is left to
-# the ECO on the routed database.
+# repair on global-route parasitics
+# Unbounded, setup repair here stood at its first iteration for over 25
+# minutes with 4,169 endpoints failing, and after slew repair alone (413
+# buffers) the incremental global route ran 53 minutes without finishing
+# (top_route_1). Repair now works on the worst paths only, for a bounded
+# number of iterations, and the design is routed afresh after legalisation
+# in place of the incremental route. On the placement of top_route_4 this
+# took 626 s and 653 s on 4 threads and brought setup at SS from -360.5 to
+# -192.1 ps, with 1 gcell of overflow left. Hold is left to the ECO on the
+# routed database.
+repair_design -slew_margin 20
+repair_timing -setup -repair_tns 0 -max_iterations 200
+estimate_parasitics -global_routing
+report_corner_timing 5_1_grt_repaired
+legalize
+top_global_route
+
 global_connect
 check_placement -verbose
 

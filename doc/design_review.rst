@@ -51,7 +51,7 @@ First review
      - serious
      - The bank columns are split by lane, the partition's hf_data pins are ordered to match, and the read bus is merged bank by bank.
      - top global route congestion map (runs/)
-     - Built in the RTL (bank-by-bank release chain) and the floorplan. The trial route at placement fell from 57,186 to 461 overflow (top_groute_2). The global route after the second tree leaves 21 gcells, 20 of them on M6 over the banks (top_cts_2), and detailed routing clears them all, ending with 8 M4 violations at the SRAM rows that have another cause (top_route_3). Open until the top routes clean
+     - Built in the RTL (bank-by-bank release chain) and the floorplan. The trial route at placement fell from 57,186 to 461 overflow (top_groute_2), and the global route after the second tree left 21 gcells, 20 of them on M6 over the banks (top_cts_2). On the rebuilt top, with the SRAM rows 1.296 um apart, the global route leaves no overflow and detailed routing ends with no violation (top_route_4)
    * - R7
      - The locked cell counts (40,000 and 30,000) are twice the planned 20,000 and 15,000, so a netlist three times the plan would pass.
      - serious (as reported)
@@ -75,7 +75,7 @@ First review
      - minor
      - Those bits take hold buffers, and the specification states the skew and margins.
      - sign-off hold timing at SS and FF, both levels
-     - The own check of the routed top passes at SS, 38 endpoints with at least 321.3 ps of hold (top_route_3). Open until sign-off's hold at SS and FF passes
+     - The own check of the routed top of top_route_4 passes at SS (38 endpoints, at least +51.8 ps) and fails at FF (-49.1 ps on all 38), since core_clk now arrives about 290 ps after cfg_clk there; top_route_3 passed at SS with +321.3 ps. Open until sign-off's hold at SS and FF passes
    * - R11
      - A lane 0 CRC failure on a retransmitted flit requests the module's expected number, so the flit itself is never requested again and is erased at 200 ns.
      - minor

@@ -10,7 +10,7 @@ The specification is in [doc/](doc/index.rst): the plan with its floorplan and c
 
 ## Status
 
-The partition `module_receiver` is signed off: its full signoff run from the committed files gives SIGNOFF PASS, recorded in runs/signoff.csv (module_receiver_route_2). The top level is not signed off. The RTL is frozen at commit c08f3f2 (see below). The top is built at full size on the designed floorplan and routed to GDS with its second clock tree design (top_cts_2), on the views of the earlier partition layout (module_receiver_signoff_3). Its detailed route ends with 8 spacing violations at the SRAM rows, and its clock, which meets the insertion and nearly the skew target on placement parasitics, spreads over about 200 ps once routed around the partitions and the SRAM band. The route is recorded in runs/top_route_3.rst and the top's first full signoff run in runs/top_signoff_1.rst: its checks that reported pass function, equivalence, LVS, DRC, grid, power and parasitics, and fail electrical and slack, but the run had not ended when this status was written. Every miss stands in [signoff/pending](signoff/pending). Figures below come from the runs named in the table.
+The partition `module_receiver` is signed off: its full signoff run from the committed files gives SIGNOFF PASS, recorded in runs/signoff.csv (module_receiver_route_2). The top level is not signed off. The RTL is frozen at commit c08f3f2 (see below). The top's first complete full signoff run (runs/top_signoff_2.rst), on the layout of top_route_3, which was built on the earlier partition views, ends SIGNOFF FAIL: 23 checks pass, routing (8 spacing violations at the SRAM rows), ir (2.41% static drop on VDD, 2.48% on VSS, against the top's 1.5%) and record fail, and slack, clocks, electrical and levels stay open. The top has since been rebuilt from synthesis on the signed-off partition (runs/top_route_4.rst), with the SRAM rows apart, bounded clock gate clusters, repeater lines for the scan clock, a scan clock balance in shift, and the clock leaves balanced again on global-route parasitics. It routes with no overflow and no violation; extracted, the core_clk skew across the hierarchy is 105.4 ps (was 201.8) and the insertion 627.0 ps (was 656.7), hold at FF -51.0 ps (was -89.8) and setup at SS -379.6 ps, on the release chain's long wires. Its full signoff run had not ended when this status was written. Every miss stands in [signoff/pending](signoff/pending). Figures below come from the runs named in the table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -20,23 +20,23 @@ The partition `module_receiver` is signed off: its full signoff run from the com
 | Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 29 of 30 and 20 of 20; module_receiver passes | signoff mutants check, doc/verification.rst |
 | Coverage of lines and branches | 90% each | salmon_gbx 100% of lines, 99.5% of branches; module_receiver 100% and 100% | signoff coverage check |
 | Partition size | about 20,000 placed instances | 21,562 cells at synthesis, 30,928 routed (DESKEW_DEPTH 4) | module_receiver_route_2 |
-| Top size | about 15,000 placed instances | 28,034 cells at synthesis, 45,612 after the tree (18,899 buffers, about 6,400 QN inverters), open | top_cts_2 |
+| Top size | about 15,000 placed instances | 28,034 cells at synthesis, 44,183 routed with 8,870 taps (17,454 buffers), open | top_route_4 |
 | Partition utilization | 58% | 54.6% at the start (core sized at depth 6), 67.8% routed, open | own check targets, module_receiver_route_2 |
-| Top utilization | 53% | 53.0% at the start, 55.4% after the tree | top_place_3, top_cts_2 |
+| Top utilization | 53% | 53.0% at the start, 55.3% routed | top_place_3, top_route_4 |
 | Channels between partitions | at most 12 um | 10.152 um | top_place_3 |
-| Top global route | no overflow over the SRAM band | 461 at placement (was 57,186), 21 after the tree, open | top_groute_2, top_cts_2 |
-| rxclk insertion and skew | 350 ps, 80 ps | at most 272.1 ps, 46.5 ps skew at SS | own check clock_targets on the layout of module_receiver_signoff_3 |
-| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | 555.6 ps and 101.0 ps at SS on placement parasitics; routed 656.7 ps and 201.8 ps, open | top_cts_2, own check clock_targets on top_route_3 |
-| cfg_clk insertion | 350 ps | 324.1 ps mean | top_cts_2 |
-| SLVT share | at most 25% of cells | 4.1% partition, 15.4% top | own check targets, top_cts_2 |
-| Gray-bus spread and flight | 120 ps, 800 ps | all four instances at the top: 26.8 ps, 183.3 ps at SS | own check gray_bus on top_route_3 |
-| Static IR drop | 1.0% partition, 1.5% top | 0.39% partition | module_receiver_route_2 |
+| Top global route | no overflow over the SRAM band | 0 overflow, and detailed routing with no violation (top_route_3: 21 and 8) | top_route_4 |
+| rxclk insertion and skew | 350 ps, 80 ps | at most 271.5 ps, 51.8 ps skew at SS | own check clock_targets on top_route_4 |
+| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | routed and extracted at SS: 627.4 ps; skew 145.1 ps with the SRAM clock pins (105.4 ps over registers and partition flops), 108.9 ps at FF; open | own check clock_targets on top_route_4, final stage report |
+| cfg_clk insertion | 350 ps | 337.0 ps mean, routed | top_route_4 |
+| SLVT share | at most 25% of cells | 4.1% partition, 14.3% top | own check targets, top_route_4 |
+| Gray-bus spread and flight | 120 ps, 800 ps | all four instances at the top: 27.5 ps, 183.3 ps at SS | own check gray_bus on top_route_4 |
+| Static IR drop | 1.0% partition, 1.5% top | 0.39% partition; top 2.41% VDD, 2.48% VSS, open | module_receiver_route_2, top_signoff_2 |
 | Partition setup and hold at sign-off | met in both modes, 6 ps hold margin kept | setup +86.7 ps; hold +19.2 ps SS, +9.5 ps FF | module_receiver_route_2 |
-| Top setup and hold | met in both modes | routed, flat: setup -345.9 ps at SS, hold -89.8 ps at FF in func; shift setup -2,622 ps; open | own check flat_timing on top_route_3 |
+| Top setup and hold | met in both modes | routed, flat: func setup -379.6 ps at SS, hold -51.0 ps at FF (+19.6 ps inside the partitions); shift setup -2,447 ps, hold -233.5 ps at SS; open | own check flat_timing on top_route_4 |
 | Partition routing | no overflow, no DRC | 0 overflow, 0 router and deck violations | module_receiver_route_2 |
 | Scan chains | 10 a partition, 48 at the top, each shifts | all 48 shift on the top's final netlist (34,340 flops) | make scan-shift-top on top_route_3 |
 | Four-state reset | no control output unknown after reset | passes | make fourstate |
-| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, recorded; top electrical and slack fail, no verdict yet | module_receiver_route_2, top_signoff_1 |
+| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, recorded; top SIGNOFF FAIL (routing, ir, record) | module_receiver_route_2, top_signoff_2 |
 
 ## RTL freeze
 
@@ -54,7 +54,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only S
 | `make sim` | the eleven bench runs in Verilator |
 | `make model` | the two Murphi models |
 | `make partition-place`, `make partition-route`, `make partition-gds`, `make partition-views-final` | the partition's flow, stage by stage, and its views for the top |
-| `make top-place`, `make top-cts`, `make top-groute`, `make top-route`, `make top-gds` | the top level's flow |
+| `make top-place`, `make top-cts`, `make top-grt-balance`, `make top-groute`, `make top-route`, `make top-gds` | the top level's flow; `make top-eco` repairs slew and hold on the routed top and is not yet part of the path to GDS |
 | `make own-checks` | flat timing, the Gray-bus report, and the clock and floorplan targets on the final databases |
 | `make scan-shift-partition`, `make scan-shift-top`, `make fourstate` | the scan shift simulations and the four-state reset simulation |
 | `make signoff` | the release run: both levels from the checkout to GDS, `signoff run` on each, the own checks and the simulations |

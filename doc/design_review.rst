@@ -63,7 +63,7 @@ First review
      - minor
      - Ten chains per partition (nine on rxclk, one on core_clk), 48 at the top.
      - floorplan and scan target script, scan shift simulation
-     - Built in the flow. The scan shift simulation passes on the final netlists of the routed top and its partitions, 48 chains (top_route_3)
+     - Built in the flow. The scan shift simulation passes on the final netlists of the routed top and its partitions, 48 chains (top_route_3, and top_route_4 on the partition of module_receiver_route_2)
    * - R9
      - Bank 3 ended near x = 558, which left about 86 um of the east region for 943 pins.
      - minor
@@ -93,7 +93,7 @@ First review
      - minor
      - The falling-edge SDFL flops stand at the head of each rxclk chain.
      - scan shift simulation
-     - Built in the flow. The scan shift simulation passes on the final netlists of the routed top and its partitions, 48 chains (top_route_3)
+     - Built in the flow. The scan shift simulation passes on the final netlists of the routed top and its partitions, 48 chains (top_route_3, and top_route_4 on the partition of module_receiver_route_2)
    * - R14
      - The first accepted flit set the head, so flits already in flight on the other modules fell behind it and were dropped, in about three starts out of four.
      - minor

@@ -154,3 +154,8 @@ The worst shift paths show two causes:
   global-route parasitics moved the core_clk tree after the shift stage
   (hold -233.5 ps). The balance has to align each partition's rxclk pin
   to its core_clk pin, after the last change to the tree.
+
+``make scan-shift-top`` passes on this run's final netlist with the
+partition's of module_receiver_route_2: 48 chains, 34,340 flops, 1,079
+shift cycles (225 s in Icarus). ``make check-floorplan-top`` passes 30 of
+30 on ``6_final.odb``, and its four bad cases fail as they must.

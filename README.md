@@ -34,7 +34,7 @@ The partition `module_receiver` is signed off: its full signoff run from the com
 | Partition setup and hold at sign-off | met in both modes, 6 ps hold margin kept | setup +86.7 ps; hold +19.2 ps SS, +9.5 ps FF | module_receiver_route_2 |
 | Top setup and hold | met in both modes | routed, flat: func setup -379.6 ps at SS, hold -51.0 ps at FF (+19.6 ps inside the partitions); shift setup -2,447 ps, hold -233.5 ps at SS; open | own check flat_timing on top_route_4 |
 | Partition routing | no overflow, no DRC | 0 overflow, 0 router and deck violations | module_receiver_route_2 |
-| Scan chains | 10 a partition, 48 at the top, each shifts | all 48 shift on the top's final netlist (34,340 flops) | make scan-shift-top on top_route_3 |
+| Scan chains | 10 a partition, 48 at the top, each shifts | all 48 shift on the top's final netlist with the partition's (34,340 flops, 1,079 cycles) | make scan-shift-top on top_route_4 |
 | Four-state reset | no control output unknown after reset | passes | make fourstate |
 | Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, recorded; top SIGNOFF FAIL (routing, ir, record) | module_receiver_route_2, top_signoff_2 |
 

@@ -159,3 +159,6 @@ The worst shift paths show two causes:
 partition's of module_receiver_route_2: 48 chains, 34,340 flops, 1,079
 shift cycles (225 s in Icarus). ``make check-floorplan-top`` passes 30 of
 30 on ``6_final.odb``, and its four bad cases fail as they must.
+
+The layout picture runs/pictures/salmon_gbx_routed.png is this run's
+final database, drawn by flow/common/picture.tcl.

@@ -162,3 +162,31 @@ shift cycles (225 s in Icarus). ``make check-floorplan-top`` passes 30 of
 
 The layout picture runs/pictures/salmon_gbx_routed.png is this run's
 final database, drawn by flow/common/picture.tcl.
+
+Sign-off
+--------
+
+``signoff run signoff/salmon_gbx.toml --out build/signoff/salmon_gbx_route_4``
+on this run's layout, from a checkout of commit f5658ed, beside other
+runs. After 3,741 s it had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, equiv, structure, bench, coverage, rtl, placement, gatesim, mutants, crossings
+     - pass
+   * - lvs, drc, power, grid, macros, parasitics, corners
+     - pass
+   * - frozen, rebuilt, antenna
+     - not applicable
+   * - electrical
+     - fail, 6 of 14: 338 slew pins at SS (694 in top_signoff_2), worst 0.861 ns on the release bus; scan_out[40] without a port buffer; and the pending row for capacitance, under which nothing fails any more (the row was then removed)
+   * - slack
+     - open, 30 of 42: setup -379.6 ps at SS, hold -51.0 ps at FF, scan outputs of partition 3 -181.8 ps, output hold in shift -31.6 ps
+   * - ir
+     - open, 0 of 2: 2.33% on VDD at partition 1's supply point, 2.38% on VSS in the channel
+
+The clocks, constraint, routing, levels, goals and record checks had not
+reported when this record was written.

@@ -33,6 +33,30 @@ foreach chain $chains {
 }
 close $out
 
+# port buffers of the top's scan outputs
+# stitch_chain joins each scan output straight to its chain's last flop
+# output, which also feeds logic, and takes away the port buffer that drove
+# the tie cell. Only a long wire then got a buffer from later repair, and
+# scan_out[40], whose chain ends beside its port, had none in top_route_4
+# (signoff's electrical port_buffers). Each scan output of the top's chains
+# gets a buffer of its own beside its pin.
+set block [ord::get_db_block]
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+for {set k 40} {$k < $index} {incr k} {
+  set bterm [$block findBTerm "scan_out\[$k\]"]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $port_master scan_out_buffer_$k]
+  set port_net [odb::dbNet_create $block scan_out_net_$k]
+  $bterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {max([$box xMin], [[$block getCoreArea] xMin])}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+puts "scan: [expr {$index - 40}] scan outputs buffered"
+
 check_constraints
 estimate_parasitics -placement
 report_stage_timing 3_2_scan_stitch

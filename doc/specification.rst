@@ -455,7 +455,7 @@ Each clock_mux is an AO21 that takes scan_clk AND scan_mode at one input and NOT
 Scan
 ----
 
-Scan is inserted by the project's own scripts, with a flop swap after the floorplan and stitching by location after global placement, because the stock DFT flow crashes on ASAP7. The scan ports are declared in the RTL with their outputs tied low. Chains never cross a clock domain and hold at most about 900 flops. Synchronizer and reset synchronizer flops are left off the chains. The clock_gate test enables take scan_en.
+Scan is inserted by the project's own scripts, with a flop swap after the floorplan and stitching by location after global placement, because the stock DFT flow crashes on ASAP7. The scan ports are declared in the RTL with their outputs tied low. Chains never cross a clock domain and hold at most about 900 flops. Synchronizer and reset synchronizer flops are left off the chains. The clock_gate test enables take scan_en. At the top, scan_en reaches the four partitions' scan_en pins through a line of repeaters of its own, down the west edge and along the channel south of the partitions, and the top's own flops through the buffers that placement repair builds. Each scan output of the top's chains leaves through a buffer of its own beside its pin.
 
 .. list-table::
    :header-rows: 1

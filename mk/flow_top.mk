@@ -100,7 +100,7 @@ $(TOP_BUILD)/3_1_place_gp.odb: $(TOP_BUILD)/digests/3_1_place_gp
 	$(call top_run,global_place)
 
 $(TOP_BUILD)/digests/3_2_scan_stitch: $(TOP_BUILD)/3_1_place_gp.odb FORCE
-	$(call top_digest,$< $(TOP_FLOW)/scan_stitch.tcl flow/common/scan.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
+	$(call top_digest,$< $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/lines.tcl flow/common/scan.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
 
 $(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/digests/3_2_scan_stitch
 	$(call top_run,scan_stitch)
@@ -124,7 +124,7 @@ top-place-groute: $(TOP_BUILD)/reports/3_4_place_groute.rpt
 
 # clock trees and repair after them
 $(TOP_BUILD)/digests/4_1_cts: $(TOP_BUILD)/3_3_place_dp.odb FORCE
-	$(call top_digest,$< $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
+	$(call top_digest,$< $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/lines.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
 
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/digests/4_1_cts
 	$(call top_run,cts)
@@ -145,7 +145,7 @@ top-cts: $(TOP_BUILD)/4_3_shift_hold.odb
 
 # core_clk leaves balanced again on global-route parasitics
 $(TOP_BUILD)/digests/4_4_grt_balance: $(TOP_BUILD)/4_3_shift_hold.odb FORCE
-	$(call top_digest,$< $(TOP_FLOW)/grt_balance.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/groute_setup.tcl \
+	$(call top_digest,$< $(TOP_FLOW)/grt_balance.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/lines.tcl $(TOP_FLOW)/groute_setup.tcl \
 	  $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
 
 $(TOP_BUILD)/4_4_grt_balance.odb: $(TOP_BUILD)/digests/4_4_grt_balance

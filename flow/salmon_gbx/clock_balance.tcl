@@ -18,9 +18,7 @@
 set sram_lead 35.0
 set partition_lag 10.0
 
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source $::env(PROJECT)/flow/salmon_gbx/lines.tcl
 
 # core_clk arrival at a pin, ps, at the first corner loaded
 proc core_arrival {pin} {

@@ -19,14 +19,19 @@ estimate_parasitics -placement
 # In shift each clock mux passes scan_clk into its own tree. The core_clk
 # tree brings it to the registers about 550 ps after the mux, the cfg_clk
 # tree after about 320 ps and the rxclk trees to the partitions' rxclk
-# flops after about 250 ps plus the partition's own tree, so the cfg_clk and
-# rxclk registers launched shift data up to 300 ps before the core_clk
-# registers captured it. Hold repair then filled those paths with 1,505
-# buffers, 40 of them in one chain ahead of a scan output, which cost that
-# output 905 ps of its functional budget (top_signoff_1). Each mux but the
-# core_clk one therefore takes a chain of delay buffers at its scan input,
-# until its tree's registers arrive within 15 ps of the core_clk
-# registers' mean at SS. The functional clocks do not pass these chains.
+# pins after about 60 ps, so the cfg_clk and rxclk registers launched shift
+# data up to 300 ps before the core_clk registers captured it. Hold repair
+# then filled those paths with 1,505 buffers, 40 of them in one chain ahead
+# of a scan output, which cost that output 905 ps of its functional budget
+# (top_signoff_1). Each mux but the core_clk one therefore takes a chain of
+# delay buffers at its scan input. The cfg_clk mux takes them until its
+# registers arrive within 15 ps of the core_clk registers' mean at SS. An
+# rxclk mux takes them until its partition's rxclk pin is within 15 ps of
+# the same partition's core_clk pin, as the partition's own shift timing
+# takes its two clock pins: balanced on the trees' means instead, the
+# pins stood about 300 ps apart in flat timing of top_route_4 and the
+# partitions' rxclk to core_clk synchronizers missed hold by 233.5 ps.
+# The functional clocks do not pass these chains.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -131,10 +136,19 @@ for {set round 1} {$round <= 8} {incr round} {
   set short {}
   dict for {port mux} $muxes {
     if {$port eq "core_clk"} continue
-    set mean [tree_mean $mux]
-    puts [format "scan clock balance: round %d, %s %.1f ps against core_clk %.1f ps" $round $port $mean $target]
-    if {$mean < $target - 15.0} {
-      lappend short [list $mux [expr {$target - $mean}]]
+    if {[regexp {^phy(\d)_rxclk$} $port -> m]} {
+      # partition m's rxclk pin against its own core_clk pin
+      set block_pins [lmap pin {rxclk core_clk} {[$block findInst u_receiver_$m] findITerm $pin}]
+      lassign [lmap pin $block_pins {scan_arrival $pin}] arrival reference
+      set what "u_receiver_$m/rxclk"
+    } else {
+      set arrival [tree_mean $mux]
+      set reference $target
+      set what "$port registers"
+    }
+    puts [format "scan clock balance: round %d, %s %.1f ps against %.1f ps" $round $what $arrival $reference]
+    if {$arrival < $reference - 15.0} {
+      lappend short [list $mux [expr {$reference - $arrival}]]
     }
   }
   if {[llength $short] == 0} break

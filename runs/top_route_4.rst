@@ -188,5 +188,17 @@ runs. After 3,741 s it had reported:
    * - ir
      - open, 0 of 2: 2.33% on VDD at partition 1's supply point, 2.38% on VSS in the channel
 
-The clocks, constraint, routing, levels, goals and record checks had not
-reported when this record was written.
+After 5,936 s it had also reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - constrained, exceptions, sdc
+     - pass
+   * - clocks
+     - fail, 12 of 14: no clock pin over the 60 ps slew limit any more (45 in top_signoff_2), so the pending row for clock slew failed as stale and was then removed; core_clk port registers up to 48.4 ps from the mean at FF (limit 44.4 ps, 5 of 954), within at SS and TT (62.7 ps at SS before)
+
+The routing, levels, goals and record checks had not reported when this
+record was written.

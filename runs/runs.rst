@@ -212,7 +212,7 @@ once global and detailed routing have run.
      - 8 (routing check, M4 at the SRAM rows); 0 (deck)
      - 6,037.2
    * - top_route_4
-     - the top rebuilt on module_receiver_route_2: SRAM row gap, bounded gate clusters, scan clock lines and balance, balance on global route; routed to GDS, own checks
+     - the top rebuilt on module_receiver_route_2: SRAM row gap, bounded gate clusters, scan clock lines and balance, balance on global route; routed to GDS, own checks, full signoff run (SIGNOFF FAIL: electrical port buffer and stale rows; slack, ir, record open)
      - -379.6 (extracted)
      - -108,471
      - -22.7 SS, -51.0 FF (extracted)

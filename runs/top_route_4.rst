@@ -200,5 +200,14 @@ After 5,936 s it had also reported:
    * - clocks
      - fail, 12 of 14: no clock pin over the 60 ps slew limit any more (45 in top_signoff_2), so the pending row for clock slew failed as stale and was then removed; core_clk port registers up to 48.4 ps from the mean at FF (limit 44.4 ps, 5 of 954), within at SS and TT (62.7 ps at SS before)
 
-The routing, levels, goals and record checks had not reported when this
-record was written.
+The run ended after 6,335 s with::
+
+    SIGNOFF FAIL salmon_gbx (not signed off): 24 passed; failed: routing, clocks, electrical; open: ir, slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+- routing failed only on its pending row, under which nothing fails any
+  more: the layout has no routing violation, and the row was removed;
+- levels passes: the partition's recorded run is on the same GDS;
+- goals passes; record stays open on its row.
+
+With the stale rows removed and scan_out[40]'s port buffer listed, every
+miss of this run stands in signoff/pending.

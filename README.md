@@ -10,7 +10,7 @@ The specification is in [doc/](doc/index.rst): the plan with its floorplan and c
 
 ## Status
 
-The partition `module_receiver` is signed off: its full signoff run from the committed files gives SIGNOFF PASS, recorded in runs/signoff.csv (module_receiver_route_2). The top level is not signed off. The RTL is frozen at commit c08f3f2 (see below). The top's first complete full signoff run (runs/top_signoff_2.rst), on the layout of top_route_3, which was built on the earlier partition views, ends SIGNOFF FAIL: 23 checks pass, routing (8 spacing violations at the SRAM rows), ir (2.41% static drop on VDD, 2.48% on VSS, against the top's 1.5%) and record fail, and slack, clocks, electrical and levels stay open. The top has since been rebuilt from synthesis on the signed-off partition (runs/top_route_4.rst), with the SRAM rows apart, bounded clock gate clusters, repeater lines for the scan clock, a scan clock balance in shift, and the clock leaves balanced again on global-route parasitics. It routes with no overflow and no violation; extracted, the core_clk skew across the hierarchy is 105.4 ps (was 201.8) and the insertion 627.0 ps (was 656.7), hold at FF -51.0 ps (was -89.8) and setup at SS -379.6 ps, on the release chain's long wires. Its full signoff run had not ended when this status was written: 22 checks had passed (among them lvs, drc, grid, power, crossings and sdc), electrical failed on one scan output without a port buffer and on a pending row that had become stale (338 slew pins remain, all on the release bus), clocks failed on a stale row too (clock slew now passes) and stays open only on the port registers' skew at FF (48.4 ps against 44.4), and slack and ir (2.33% and 2.38%) stayed open. The stale rows have been removed (runs/top_route_4.rst). Since top_route_4 the flow repairs setup and slew on global-route parasitics (-192.1 ps at global route in a trial on its placement), buffers each of the top's scan outputs, and gives the partitions' scan enable a line of repeaters; no top has yet been routed with these changes. Every miss stands in [signoff/pending](signoff/pending). Figures below come from the runs named in the table.
+The partition `module_receiver` is signed off: its full signoff run from the committed files gives SIGNOFF PASS, recorded in runs/signoff.csv (module_receiver_route_2). The top level is not signed off. The RTL is frozen at commit c08f3f2 (see below). The top's first complete full signoff run (runs/top_signoff_2.rst), on the layout of top_route_3, which was built on the earlier partition views, ends SIGNOFF FAIL: 23 checks pass, routing (8 spacing violations at the SRAM rows), ir (2.41% static drop on VDD, 2.48% on VSS, against the top's 1.5%) and record fail, and slack, clocks, electrical and levels stay open. The top has since been rebuilt from synthesis on the signed-off partition (runs/top_route_4.rst), with the SRAM rows apart, bounded clock gate clusters, repeater lines for the scan clock, a scan clock balance in shift, and the clock leaves balanced again on global-route parasitics. It routes with no overflow and no violation; extracted, the core_clk skew across the hierarchy is 105.4 ps (was 201.8) and the insertion 627.0 ps (was 656.7), hold at FF -51.0 ps (was -89.8) and setup at SS -379.6 ps, on the release chain's long wires. Its full signoff run ends SIGNOFF FAIL with 24 checks passing, levels and routing among them: electrical failed on one scan output without a port buffer (338 slew pins remain, all on the release bus), and electrical, clocks and routing on pending rows that the new layout had made stale; clocks stays open only on the port registers' skew at FF (48.4 ps against 44.4), and slack, ir (2.33% and 2.38%) and record stay open. The stale rows have been removed and the port buffer listed, so every miss stands in signoff/pending (runs/top_route_4.rst). Since top_route_4 the flow repairs setup and slew on global-route parasitics (-192.1 ps at global route in a trial on its placement), buffers each of the top's scan outputs, and gives the partitions' scan enable a line of repeaters; no top has yet been routed with these changes. Every miss stands in [signoff/pending](signoff/pending). Figures below come from the runs named in the table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ The partition `module_receiver` is signed off: its full signoff run from the com
 | Partition routing | no overflow, no DRC | 0 overflow, 0 router and deck violations | module_receiver_route_2 |
 | Scan chains | 10 a partition, 48 at the top, each shifts | all 48 shift on the top's final netlist with the partition's (34,340 flops, 1,079 cycles) | make scan-shift-top on top_route_4 |
 | Four-state reset | no control output unknown after reset | passes | make fourstate |
-| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, recorded; top SIGNOFF FAIL (routing, ir, record) | module_receiver_route_2, top_signoff_2 |
+| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, recorded; top SIGNOFF FAIL on top_route_4 (electrical port buffer, and rows made stale by the new layout, since removed), with slack, ir and record open | module_receiver_route_2, top_route_4 |
 
 ## RTL freeze
 

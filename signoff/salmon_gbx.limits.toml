@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 30000
 
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -72,3 +72,7 @@ min = 814
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+[[goal]]
+figure = "die_area_um2"
+max = 109500

@@ -7,13 +7,13 @@ link_design $design
 read_flow_constraints
 
 # outline
-# Synthesis gives 3,449 um2 of cells. The scan swap adds 0.073 um2 to each of
-# about 7,500 flops and the taps take about 45 um2, so about 4,040 um2 stand
-# in the rows before repair. At 58% that is 6,970 um2: a core of 124.0 um by
-# 208 rows (56.16 um) inside a margin of two rows.
+# At DESKEW_DEPTH 4 the placement database before repair holds 3,802 um2 of
+# cells and taps (54.6% of the first core of 124.0 um by 208 rows). At 58%
+# that needs 6,555 um2: 52.87 um of height at the same width, which the bank
+# above fixes. 196 rows (52.92 um) give 57.95%, inside a margin of two rows.
 initialize_floorplan \
-  -die_area {0 0 125.064 57.24} \
-  -core_area {0.54 0.54 124.524 56.70} \
+  -die_area {0 0 125.064 54.0} \
+  -core_area {0.54 0.54 124.524 53.46} \
   -site asap7sc7p5t
 source $kit_dir/openRoad/make_tracks.tcl
 

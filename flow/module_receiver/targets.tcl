@@ -1,7 +1,7 @@
 set design module_receiver
 
 # outline and core in um, utilization of cells and taps over the core in %
-set die_size {125.064 57.24}
+set die_size {125.064 54.0}
 set core_margin 0.54
 set utilization {54 64}
 

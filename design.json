@@ -19,6 +19,7 @@
     "rtl/flit_writer.sv",
     "rtl/release_select.sv",
     "rtl/release_merge.sv",
+    "rtl/release_select_copy.sv",
     "rtl/release_stage.sv",
     "rtl/retx_sender.sv",
     "rtl/rob_bank.sv",

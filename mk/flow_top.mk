@@ -135,26 +135,28 @@ $(TOP_BUILD)/digests/4_2_post_cts: $(TOP_BUILD)/4_1_cts.odb FORCE
 $(TOP_BUILD)/4_2_post_cts.odb: $(TOP_BUILD)/digests/4_2_post_cts
 	$(call top_run,post_cts)
 
-$(TOP_BUILD)/digests/4_3_shift_hold: $(TOP_BUILD)/4_2_post_cts.odb FORCE
-	$(call top_digest,$< $(TOP_FLOW)/shift_hold.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SHIFT_SDC))
-
-$(TOP_BUILD)/4_3_shift_hold.odb: $(TOP_BUILD)/digests/4_3_shift_hold
-	$(call top_run,shift_hold)
-
-top-cts: $(TOP_BUILD)/4_3_shift_hold.odb
-
 # core_clk leaves balanced again on global-route parasitics
-$(TOP_BUILD)/digests/4_4_grt_balance: $(TOP_BUILD)/4_3_shift_hold.odb FORCE
+$(TOP_BUILD)/digests/4_3_grt_balance: $(TOP_BUILD)/4_2_post_cts.odb FORCE
 	$(call top_digest,$< $(TOP_FLOW)/grt_balance.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/lines.tcl $(TOP_FLOW)/groute_setup.tcl \
 	  $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
 
-$(TOP_BUILD)/4_4_grt_balance.odb: $(TOP_BUILD)/digests/4_4_grt_balance
+$(TOP_BUILD)/4_3_grt_balance.odb: $(TOP_BUILD)/digests/4_3_grt_balance
 	$(call top_run,grt_balance)
 
-top-grt-balance: $(TOP_BUILD)/4_4_grt_balance.odb
+top-grt-balance: $(TOP_BUILD)/4_3_grt_balance.odb
+
+# shift mode: scan clock balance and hold repair, after the last change to
+# the functional trees, so that the partitions' clock pins stay aligned
+$(TOP_BUILD)/digests/4_4_shift_hold: $(TOP_BUILD)/4_3_grt_balance.odb FORCE
+	$(call top_digest,$< $(TOP_FLOW)/shift_hold.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SHIFT_SDC))
+
+$(TOP_BUILD)/4_4_shift_hold.odb: $(TOP_BUILD)/digests/4_4_shift_hold
+	$(call top_run,shift_hold)
+
+top-cts: $(TOP_BUILD)/4_4_shift_hold.odb
 
 # routing
-$(TOP_BUILD)/digests/5_1_grt: $(TOP_BUILD)/4_4_grt_balance.odb FORCE
+$(TOP_BUILD)/digests/5_1_grt: $(TOP_BUILD)/4_4_shift_hold.odb FORCE
 	$(call top_digest,$< $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/groute_setup.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/digests/5_1_grt
@@ -177,7 +179,7 @@ $(TOP_BUILD)/digests/5_3_fill: $(TOP_BUILD)/5_2_route.odb FORCE
 $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/digests/5_3_fill
 	$(call top_run,fill)
 
-$(TOP_BUILD)/digests/6_final: $(TOP_BUILD)/5_3_fill.odb FORCE
+$(TOP_BUILD)/digests/6_final: $(TOP_BUILD)/6_1_eco.odb FORCE
 	$(call top_digest,$< $(TOP_FLOW)/final.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/digests/6_final
@@ -185,11 +187,8 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/digests/6_final
 
 top-final: $(TOP_BUILD)/6_final.odb
 
-# slew and hold repair on the routed database, from its extracted parasitics
-# The stage does not feed 6_final yet: on the routed top of top_route_3 it
-# ran through repair, legalisation and the global route, and its detailed
-# route was stopped 30% into the first pass (8 minutes, 21 GB) to keep
-# memory for another route.
+# slew and hold repair on the routed and filled database, from its extracted
+# parasitics, ahead of the final database
 $(TOP_BUILD)/digests/5_3_fill_spef: $(TOP_BUILD)/5_3_fill.odb FORCE
 	$(call top_digest,$< flow/common/extract.tcl flow/common/setup.tcl)
 

@@ -32,19 +32,39 @@ module release_stage (
     sample_bit = ((lane < 4) ? 0 : 512) + ((word < 2) ? 0 : 256) + 64 * (lane % 4) + 32 * (word % 2) + 8 * (3 - position % 4);
   endfunction
 
-  logic [3:0] select;
-  logic       out_valid;
-  logic       out_erasure;
+  logic out_valid;
+  logic out_erasure;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      select <= 4'd0;
     end else begin
       out_valid <= release_valid;
-      select <= (release_valid && !release_erasure) ? (4'd1 << release_bank) : 4'd0;
     end
     out_erasure <= release_erasure;
+  end
+
+  // bank select, one copy for each bank and group of 32 bus bits
+  // Each copy is a module of its own in synthesis, so that the copies are not
+  // merged and each drives only the 32 merge gates of its group from its
+  // bank's read-select strip, not 928 gates across the field.
+  localparam int GROUPS = 29;
+
+  logic [3:0][GROUPS-1:0] select;
+
+  for (genvar m = 0; m < 4; m++) begin : g_bank
+    logic select_next;
+
+    assign select_next = release_valid && !release_erasure && release_bank == 2'(m);
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      release_select_copy u_copy (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .select_next (select_next),
+        .select      (select[m][g])
+      );
+    end
   end
 
   // sample bits of each bank row

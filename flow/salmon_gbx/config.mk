@@ -19,6 +19,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   release_stage.sv \
   release_select.sv \
   release_merge.sv \
+  release_select_copy.sv \
   clock_mux.sv \
   clock_gate.sv \
   reset_sync.sv \
@@ -46,5 +47,5 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
 # the release chain stays one stage a bank (see release_stage.sv)
-export SYNTH_KEEP_MODULES = release_select release_merge
+export SYNTH_KEEP_MODULES = release_select release_merge release_select_copy
 export ABC_CLOCK_PERIOD_IN_PS = 888.89

@@ -31,9 +31,11 @@ proc snap_down {value grid} {
 }
 
 # outline
-# The core was sized at 53% from the first full synthesis, counting macros
-# and partitions, at 4:1 with the long side south. The outline is now the
-# one the chip places, so the report gives the utilization that it leaves.
+# The core holds 3,790 um2 of standard cells, 24,897.6 um2 of SRAMs and
+# 27,013.8 um2 of partitions (4 x 125.064 x 54.0) at 53%, 105,097 um2. The
+# width is the square root of four times that, 648.37 um, rounded up to the
+# site, and the height a quarter of it rounded up to the row. The report
+# gives the utilization that the synthesized cells leave.
 set cell_area 0.0
 set sram_area 0.0
 set partition_area 0.0
@@ -46,8 +48,8 @@ foreach inst [$block getInsts] {
     default { set cell_area [expr {$cell_area + $area}] }
   }
 }
-set core_width 657.072
-set core_height 164.430
+set core_width 648.432
+set core_height 162.270
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {($cell_area + $sram_area + $partition_area) / $core_area}]
 
@@ -126,11 +128,16 @@ if {$placed_srams != 16} {
 }
 puts $report [format "SRAM rows       y = %.3f and %.3f um" $lower_y [expr {$lower_y + $sram_height + $sram_gap}]]
 
-# release output register beside the DSP pins
-# The placer otherwise draws these flops west towards the banks, and the
-# register to pin path then misses its 445 ps output budget.
-set release_box [list [expr {$partition_x(3) + $partition_width + 1.0}] [expr {$core_lly + 3.24}] \
-  $core_urx [expr {$core_lly + 40.0}]]
+# release output register east of bank 3
+# The register stands where the bus ends, in the SRAM band just east of the
+# strip beside bank 3's east column, so that the run south to the DSP pins
+# falls into the register to pin budget. Further west, lanes 4 to 7 would
+# cross bank 3 twice.
+set bank3_east [expr {[snap_up [expr {$partition_x(3) + $partition_width / 2}] 0.054] + $sram_width}]
+set release_width 12.0
+set release_height [expr {2 * $sram_height + $sram_gap}]
+set release_box [list [expr {$bank3_east + 8.0}] $lower_y \
+  [expr {$bank3_east + 8.0 + $release_width}] [expr {$lower_y + $release_height}]]
 set release_region [odb::dbRegion_create $block release_output]
 $release_region setRegionType INCLUSIVE
 odb::dbBox_create $release_region {*}[lmap value $release_box {expr {round($value * $dbu)}}]
@@ -213,11 +220,11 @@ if {[dict size $strip_groups] != 8} {
   error "release chain gates found beside [dict size $strip_groups] of 8 bank columns"
 }
 
-# Each bank's select flop drives its 928 gates, so it stands in the strip on
-# the side towards the tracker, which drives its input.
+# bank select copies, each beside the 32 gates of its group: groups 0 to 13
+# carry lanes 0 to 3 from the west column, groups 14 to 28 lanes 4 to 7
 foreach inst [$block getInsts] {
-  if {[regexp {^u_release_stage\.select\\?\[(\d)\\?\]} [$inst getName] -> m]} {
-    set column [expr {$m < 2 ? "east" : "west"}]
+  if {[regexp {^u_release_stage\.g_bank\\?\[(\d)\\?\]\.g_group\\?\[(\d+)\\?\]\.u_copy/} [$inst getName] -> m group]} {
+    set column [expr {$group < 14 ? "west" : "east"}]
     [dict get $strip_groups $m,$column] addInst $inst
     dict incr strip_counts $m,$column
   }

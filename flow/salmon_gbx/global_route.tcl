@@ -3,7 +3,7 @@ source $::env(PROJECT)/flow/common/checks.tcl
 source $::env(PROJECT)/flow/common/report.tcl
 source $::env(PROJECT)/flow/common/corners.tcl
 
-open_top_stage_corners 4_4_grt_balance
+open_top_stage_corners 4_4_shift_hold
 read_top_built_constraints
 apply_dont_use
 

@@ -16,7 +16,7 @@ source $::env(PROJECT)/flow/salmon_gbx/groute_setup.tcl
 # again to the 99th percentile of their ends on those parasitics, routing
 # each round's buffers incrementally, and saves the placement. The global
 # route stage then routes it afresh.
-open_top_stage 4_3_shift_hold
+open_top_stage 4_2_post_cts
 read_top_built_constraints
 apply_dont_use
 
@@ -41,8 +41,8 @@ balance_leaves $registers $target [macro_targets $target] 4 grt_delay
 global_connect
 check_placement -verbose
 estimate_parasitics -global_routing
-report_clock_tree 4_4_grt_balance
-report_hierarchy_clock 4_4_grt_balance
-report_stage_design 4_4_grt_balance
+report_clock_tree 4_3_grt_balance
+report_hierarchy_clock 4_3_grt_balance
+report_stage_design 4_3_grt_balance
 
-save_stage 4_4_grt_balance
+save_stage 4_3_grt_balance

@@ -35,7 +35,9 @@ pdngen
 
 # bump feed points for sign-off
 # A 16 um bump lands on every other M9 strap of its net, VDD and VSS columns
-# alternating, in rows 40 um apart, and feeds its strap at three points.
+# alternating, in rows 40 um apart. It feeds the strap over the length of
+# its pad, stated as ten points 1.6 um apart, since M9 is thin enough that
+# a single point in the middle of the pad overstates the drop.
 set bump_rows {}
 for {set y [expr {$core_lly + 20.0}]} {$y < $core_ury - 10.0} {set y [expr {$y + 40.0}]} {
   lappend bump_rows $y
@@ -55,7 +57,7 @@ foreach net {VDD VSS} first {0 1} {
   foreach x [lsort -real -unique $straps] {
     if {$index % 2 == $first} {
       foreach y $bump_rows {
-        foreach offset {-6.0 0.0 6.0} {
+        foreach offset {-7.2 -5.6 -4.0 -2.4 -0.8 0.8 2.4 4.0 5.6 7.2} {
           lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
         }
       }

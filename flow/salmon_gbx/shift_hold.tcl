@@ -3,7 +3,7 @@ source $::env(PROJECT)/flow/common/checks.tcl
 source $::env(PROJECT)/flow/common/report.tcl
 source $::env(PROJECT)/flow/common/corners.tcl
 
-open_top_stage_corners 4_2_post_cts
+open_top_stage_corners 4_3_grt_balance
 
 # In shift every clock pin carries scan_clk, so paths between the core_clk,
 # cfg_clk and rxclk trees become timed. They take their hold repair here.
@@ -183,7 +183,7 @@ global_connect
 check_placement -verbose
 
 estimate_parasitics -placement
-report_corner_timing 4_3_shift_hold
-report_stage_design 4_3_shift_hold
+report_corner_timing 4_4_shift_hold
+report_stage_design 4_4_shift_hold
 
-save_stage 4_3_shift_hold
+save_stage 4_4_shift_hold

@@ -130,6 +130,12 @@ set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
 set_output_delay {*}$cfg_outside -max 50 $cfg_scan_out
 set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
 
+# The scan outputs are sampled only in shift, where the tester's budget
+# times them on scan_clk. Here they carry the last chain flop's functional
+# value, which nothing outside reads, so setup is not timed to them. Hold
+# stays timed.
+set_false_path -setup -to [get_ports scan_out*]
+
 # scan enable
 # scan_en stays low here, but the flow leaves it free so that the shift
 # paths get their hold repair at the functional clocks. It then needs a delay

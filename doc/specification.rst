@@ -348,16 +348,16 @@ Port budgets, all in func, are PHY inputs from 100 to 350 ps against the rxclk e
 Floorplan
 ---------
 
-The floorplan is set from the real areas of the first syntheses. The top's figures come from top_place_1, with the partitions as provisional views of the size below. The partition's own figures rest on its placement at depth 6 (module_receiver_synth_1, module_receiver_place_2) and will move when it is placed at depth 4.
+The floorplan is set from the real areas of the syntheses at DESKEW_DEPTH 4. The partition is sized from its own placement database before repair, and the top from its synthesized cells, the SRAMs and the partitions at that size.
 
 Outline
 ~~~~~~~
 
-The partition's die is 125.064 x 57.24 um, with a core of 124.0 um by 208 rows (56.16 um). Its width is fixed near 125 um by the bank above it, and its height holds about 4,040 um² of cells and taps at 58% (module_receiver_synth_1).
+The partition's die is 125.064 x 54.0 um, with a core of 123.984 um by 196 rows (52.92 um) inside a margin of two rows. Its width is fixed near 125 um by the bank above it. The first core (208 rows) had been sized at depth 6, and at depth 4 the placement database before repair holds 3,802 um² of cells and taps, 54.6% of it. At 58% these need 6,555 um², 52.87 um of height at the same width, which 196 rows give at 57.95%. The die is 6,753.5 um², within the 6,800 um² that the limits allow.
 
-The top's core is sized from its contents at a utilization of 53%, at 4:1 with the long side south. The top's floorplan report gives 3,610.6 um² of standard cells, 24,897.6 um² of SRAMs (16 x 33.25 x 46.8) and 28,634.7 um² of partitions (4 x 125.064 x 57.24), 57,142.9 um² in all, which at 53% needs 107,817 um². The width is the square root of four times this area, rounded up to the 0.432 um site grid, and the height a quarter of the width, rounded up to the 0.27 um row grid. The core is therefore 657.072 x 164.430 um (108,042 um², 52.9% used). A margin of 2.16 um on every side gives a die of 661.392 um wide and 168.750 um high, 111,610 um². The block has no ring and takes its supplies from bumps on M9.
+The top's core is sized from its contents at a utilization of 53%, at 4:1 with the long side south. Synthesis with the per-bank select registers gives 3,715.2 um² of standard cells, the SRAMs take 24,897.6 um² (16 x 33.25 x 46.8) and the partitions 27,013.8 um² (4 x 125.064 x 54.0), 55,626.6 um² in all, which at 53% needs 104,956 um². The width is the square root of four times this area, rounded up to the 0.432 um site grid, and the height a quarter of the width, rounded up to the 0.27 um row grid. The floorplan was set from an estimate of 3,790 um² of standard cells ahead of that synthesis, which gives a core of 648.432 x 162.270 um (105,221 um², 52.9% used by the synthesized cells). A margin of 2.16 um on every side gives a die of 652.752 um wide and 166.590 um high, 108,742 um², within the 109,500 um² that the limits allow. The block has no ring and takes its supplies from bumps on M9.
 
-This outline is the one given to chip integration, so the floorplan now sets it as fixed figures instead of sizing it again from each synthesis. With the bank-by-bank release stage the synthesized standard cells take 3,734.6 um², and the same core is 53.0% used (floorplan report of top_place_3).
+This outline is the one given to chip integration, so the floorplan sets it as fixed figures instead of sizing it again from each synthesis.
 
 Regions
 ~~~~~~~
@@ -372,46 +372,46 @@ Coordinates are on the die.
      - x (um)
      - y (um)
    * - South port band (top port buffers)
-     - 2.16 to 659.232
+     - 2.16 to 650.592
      - 2.16 to 8.64
    * - Partition 0
      - 6.48 to 131.544
-     - 8.64 to 65.88
+     - 8.64 to 62.64
    * - Partition 1
      - 141.696 to 266.76
-     - 8.64 to 65.88
+     - 8.64 to 62.64
    * - Partition 2
      - 276.912 to 401.976
-     - 8.64 to 65.88
+     - 8.64 to 62.64
    * - Partition 3
      - 412.128 to 537.192
-     - 8.64 to 65.88
+     - 8.64 to 62.64
    * - Gap between partitions and banks
      - 2.16 to 537.192
-     - 65.88 to 71.28
+     - 62.64 to 69.12
    * - Bank 0 macros
      - 35.762 to 102.262
-     - 71.28 to 166.176
+     - 69.12 to 164.016
    * - Bank 1 macros
      - 170.978 to 237.478
-     - 71.28 to 166.176
+     - 69.12 to 164.016
    * - Bank 2 macros
      - 306.194 to 372.694
-     - 71.28 to 166.176
+     - 69.12 to 164.016
    * - Bank 3 macros
      - 441.41 to 507.91
-     - 71.28 to 166.176
+     - 69.12 to 164.016
    * - Tracker channel (tracker, axil_regs)
      - 237.478 to 306.194
-     - 71.28 to 166.59
-   * - East region (release_stage output, retransmit and DSP pins)
-     - 537.192 to 659.232
-     - 2.16 to 166.59
+     - 69.12 to 164.43
    * - Release output register region
-     - 538.192 to 659.232
-     - 5.4 to 42.16
+     - 515.91 to 527.91
+     - 69.12 to 164.016
+   * - East region (retransmit and DSP pins)
+     - 537.192 to 650.592
+     - 2.16 to 164.43
 
-The core's height is the south port band (6.48 um), the partitions (57.24 um), the gap (5.4 um), two macro rows (2 x 46.8 = 93.6 um) 1.296 um apart, and a north margin of 0.414 um. The lower macro row starts on the 2.16 um grid. The gap between the rows is a multiple of 0.144 um, so that the upper row's pins keep the M2 and M4 tracks of the lower row; with the rows abutted, the lowest pin of each upper macro touched the obstruction of the macro below, and detailed routing left one M4 spacing violation there for each upper macro (top_route_3). The width is a west margin of 4.32 um for the scan port buffers, four partitions of 125.064 um with three channels of 10.152 um (the statement of work allows 12 um), and the east region of 122.04 um. Partition origins sit on a 0.432 x 2.16 um grid, so that the partition's pins stay on the top's tracks.
+The core's height is the south port band (6.48 um), the partitions (54.0 um), the gap (6.48 um), two macro rows (2 x 46.8 = 93.6 um) 1.296 um apart, and a north margin of 0.414 um. The lower macro row starts on the 2.16 um grid. The gap between the rows is a multiple of 0.144 um, so that the upper row's pins keep the M2 and M4 tracks of the lower row; with the rows abutted, the lowest pin of each upper macro touched the obstruction of the macro below, and detailed routing left one M4 spacing violation there for each upper macro (top_route_3). The width is a west margin of 4.32 um for the scan port buffers, four partitions of 125.064 um with three channels of 10.152 um (the statement of work allows 12 um), and the east region of 113.4 um. Partition origins sit on a 0.432 x 2.16 um grid, so that the partition's pins stay on the top's tracks.
 
 Partitions and banks
 ~~~~~~~~~~~~~~~~~~~~
@@ -420,12 +420,23 @@ The partitions sit in module order along the south edge, each directly above its
 
 The tracker and axil_regs share the channel between banks 1 and 2 with those banks' writer halves, under the AXI and clock pins. This channel is centred at x = 271.8 um, about 59 um west of the die's centre, which lies over bank 2.
 
-The partition's hf_data pins are in two groups on its north edge. The west group (lanes 0 to 3) lies in the 29.282 um between the partition's west edge and the bank's west macros, under the bank's west channel, and the east group (lanes 4 to 7) in the same width on the east side. Each group has 256 pins, which at every second M5 track (0.096 um) take 24.6 um. The partition's control and status pins sit between the two groups. The gap above the partitions carries about 84 control and status wires to the tracker and the lane enables back, on M4 and M6 (about 196 tracks in 5.4 um).
+The partition's hf_data pins are in two groups on its north edge. The west group (lanes 0 to 3) lies in the 29.282 um between the partition's west edge and the bank's west macros, under the bank's west channel, and the east group (lanes 4 to 7) in the same width on the east side. Each group has 256 pins, which at every second M5 track (0.096 um) take 24.6 um. The partition's control and status pins sit between the two groups. The gap above the partitions carries about 84 control and status wires to the tracker and the lane enables back, on M4 and M6 (about 235 tracks in 6.48 um).
+
+Release path
+~~~~~~~~~~~~
+
+SRAM read, bank select and the 928-bit output register share one core cycle, and the register then has the 445 ps output budget to the DSP pins, of which about 417 ps remain after its clock to output delay. The 928-bit bus is merged bank by bank from bank 0 eastwards, so the register stands where the merge ends, in the SRAM band just east of the read-select strip beside bank 3's east column (the release output register region). The run from there south to the DSP pins, about 100 um down and up to 130 um east, falls into the register to pin budget. The region must not stand further west than bank 3's east pins, since lanes 4 to 7 of bank 3 would then cross bank 3 westwards and all 928 bits cross it again eastwards, about 1,400 wires on M6 over one bank. In the first layout the register stood beside the DSP pins in the south-east corner, so the whole run from bank 0 (about 620 um across and 100 um down) fell into the core cycle while the register to pin budget went nearly unused (top_route_4).
+
+The bank select is registered once for each bank and each group of 32 bus bits, 116 registers in all, each in its bank's read-select strip beside the 32 merge gates that it drives (groups 0 to 13 carry lanes 0 to 3 and stand in the west strip, groups 14 to 28 in the east strip). Each copy is a module of its own (release_select_copy) in synthesis, which would otherwise merge them. In top_route_4 one select register per bank drove 928 gates across the field and started the worst path.
+
+The delay of a repeated wire at SS was measured with scripts/repeated_wire.tcl, a chain of RVT buffers on placement parasitics with each layer's resistance and capacitance from the kit's RC table. With BUFx12f repeaters it gives about 49 ps per 100 um on M6 and 45 ps on M7 at spacings from 135 to 200 um, the optimum, and about 52 ps at 100 um. BUFx8 gives about 64 ps per 100 um on M6 at the same spacings, and BUFx4 about 87 ps. Nothing can be placed over a macro, so the bus is repeated only in the channels between banks, where the merge gates of each bank stand. Their spacing is the bank pitch of 135.2 um, which lies at the optimum, and each segment crosses one bank (66.5 um) on M6. From bank 0 the bus runs four segments, about 540 um, to the register, about 270 ps of repeated wire at the measured rate, which leaves the SRAM's clock to output delay and the select gates the rest of the 888.9 ps cycle. The register to pin run of up to about 230 um costs about 115 ps on M5 and M7.
+
+The placement and tree stages estimate every signal wire with the kit's average signal RC (32.3 ohm and 0.173 fF per um), about 2.7 times M6's resistance, so they see the bus as slower than it routes. The release path is therefore judged at global route, on the parasitics of the routed layers, within 5% of the period at SS with no overflow before detailed routing starts.
 
 East region
 ~~~~~~~~~~~
 
-The east region holds the release_stage's output register, confined to the release output register region beside its pins so that the register to pin paths meet the 445 ps budget, and the retransmit output registers. The 13 retransmit pins are on M5 at a pitch of 0.384 um from x = 538.2 um. The 930 DSP pins follow, alternating between M5 and M7 at a step of about 0.123 um (about 0.246 um on each layer) up to x = 658.3 um, about 114 um in all.
+The east region holds the retransmit output registers and the DSP and retransmit pins. The 13 retransmit pins are on M5 at a pitch of 0.384 um from x = 538.2 um. The 930 DSP pins follow, alternating between M5 and M7 at a step of about 0.113 um (about 0.226 um on each layer) up to x = 649.6 um, about 105 um in all.
 
 Routing
 ~~~~~~~

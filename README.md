@@ -54,7 +54,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only S
 | `make sim` | the eleven bench runs in Verilator |
 | `make model` | the two Murphi models |
 | `make partition-place`, `make partition-route`, `make partition-gds`, `make partition-views-final` | the partition's flow, stage by stage, and its views for the top |
-| `make top-place`, `make top-cts`, `make top-grt-balance`, `make top-groute`, `make top-route`, `make top-gds` | the top level's flow; `make top-eco` repairs slew and hold on the routed top and is not yet part of the path to GDS |
+| `make top-place`, `make top-grt-balance`, `make top-cts`, `make top-groute`, `make top-route`, `make top-eco`, `make top-gds` | the top level's flow, stage by stage; the clock trees are balanced again on global-route parasitics ahead of the shift-mode stage, and the ECO stage repairs slew and hold on the routed and filled top ahead of the final database |
 | `make own-checks` | flat timing, the Gray-bus report, and the clock and floorplan targets on the final databases |
 | `make scan-shift-partition`, `make scan-shift-top`, `make fourstate` | the scan shift simulations and the four-state reset simulation |
 | `make signoff` | the release run: both levels from the checkout to GDS, `signoff run` on each, the own checks and the simulations |

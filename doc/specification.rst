@@ -54,7 +54,7 @@ Levels and units
 
 The sizing parameter is DESKEW_DEPTH, accepted from 4 to 8, with one nanosecond of tolerated lane skew per word. With a write and a registered aligned read, a lane needs one word more than the skew it absorbs, so each lane FIFO holds DESKEW_DEPTH + 1 words. Each word of depth costs 256 flops per partition (eight lanes of 32 bits). DESKEW_DEPTH is a parameter of module_receiver with its default in the RTL, because the top instantiates the partition with no override. The default is 4, so the block as built tolerates 4 ns of lane skew and each lane FIFO holds 5 words.
 
-The planned size is about 20,000 placed instances per partition and 15,000 at the top, 95,000 in all, plus the 16 SRAMs.
+The statement of work estimates about 20,000 placed instances in each partition and 15,000 at the top, 95,000 in all, fillers not counted. The function needs more, above all at the top, so the plan takes the size of the routed builds. A partition synthesizes to about 21,600 cells and routes to about 31,800 instances with its taps. The top synthesizes to about 28,000 cells and routes to about 53,000 instances with its taps (44,000 without). Four partitions and the top come to about 180,000 placed instances plus the 16 SRAMs, 1.9 times the estimate. The split by unit and by kind is given under Size by unit and kind.
 
 Size record
 ~~~~~~~~~~~
@@ -106,7 +106,141 @@ The first synthesis of the partition in OpenROAD-flow-scripts ran at depth 6. Sc
      - core_clk +13.7 ps, cfg_clk +126.5 ps, rxclk +36.4 ps
      - top_place_1
 
-No synthesis or placement at depth 4 has been run yet. Every partition figure here rests on depth 6 and will move with depth 4, by about 1,600 cells and 512 flops.
+These first figures rest on depth 6. At depth 4 the partition synthesizes to 21,562 cells with 7,023 flops (module_receiver_route_2).
+
+Size by unit and kind
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's flat netlist keeps the names of its registers but numbers its logic. The split by unit therefore comes from a second synthesis of the same RTL in OpenROAD-flow-scripts, with the same cells and settings but every module kept (SYNTH_HIERARCHICAL 1, SYNTH_MINIMUM_KEEP_SIZE 0). It has the flow's 6,456 flops and 29,851 cells, 6.6% more than the flow's 28,014, because no logic is merged across module boundaries. The ASAP7 flops that the flow maps to, and their scan twins, have only an inverted output (QN), so synthesis puts an inverter behind most registers. These inverters are counted apart from the logic. The RTL is that of top_route_4 (commit 686015c). ``make size-breakdown`` gives both tables below from the databases in build/, for the RTL that SIZE_CONFIG points to (the checkout's by default).
+
+.. list-table:: Top cells by unit, every module kept, RTL of top_route_4
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Unit
+     - Flops
+     - QN inverters
+     - Logic
+     - Cells
+   * - tracker, own logic
+     - 60
+     - 38
+     - 1,162
+     - 1,260
+   * - tracker window banks (x4)
+     - 792
+     - 626
+     - 8,451
+     - 9,869
+   * - tracker retx_sender
+     - 59
+     - 28
+     - 1,237
+     - 1,324
+   * - flit_writer (x4)
+     - 4,140
+     - 4,128
+     - 108
+     - 8,376
+   * - rob_bank wrappers (x4)
+     - 0
+     - 0
+     - 60
+     - 60
+   * - release_select
+     - 0
+     - 0
+     - 1,031
+     - 1,031
+   * - release_merge (x3)
+     - 0
+     - 0
+     - 3,093
+     - 3,093
+   * - release_stage output register and bank select
+     - 936
+     - 936
+     - 10
+     - 1,882
+   * - axil_regs
+     - 128
+     - 86
+     - 1,004
+     - 1,218
+   * - event_counters
+     - 333
+     - 271
+     - 1,072
+     - 1,676
+   * - clock muxes and gates (6 muxes, 17 ICGs)
+     - 0
+     - 0
+     - 23
+     - 23
+   * - reset synchronizers (x2)
+     - 8
+     - 8
+     - 2
+     - 18
+   * - top level
+     - 0
+     - 0
+     - 21
+     - 21
+   * - Total, every module kept
+     - 6,456
+     - 6,121
+     - 17,274
+     - 29,851
+   * - Flow's synthesis, flat (top_route_4)
+     - 6,456
+     - 5,726
+     - 15,832
+     - 28,014
+
+The flit writers hold two thirds of the top's flops, and the tracker's window banks half of its logic. Since top_route_4 the bank select is registered once for each bank and group of 32 bus bits (release_select_copy), which adds 112 flops to the release stage.
+
+From synthesis to the routed database the partition grows by 47% and the top by 89%. Each cell that a stage adds is counted by the name that the stage gives it, and the synthesized buffers that repair removes are subtracted. Fillers and decaps are left out, and so are the macros and partitions.
+
+.. list-table:: Growth from synthesis to routing
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Kind
+     - module_receiver (module_receiver_route_2)
+     - salmon_gbx (top_route_4)
+   * - Synthesized cells
+     - 21,562
+     - 28,014
+   * - Synthesized buffers removed
+     - -1,113 (and 2 tie cells)
+     - -1,720
+   * - Taps and end caps
+     - 836
+     - 8,870
+   * - Clock tree, delay buffers, gate copies and repeater lines
+     - 1,883
+     - 1,662
+   * - Hold buffers
+     - 7,114
+     - 6,314
+   * - Repair buffers (setup, slew, capacitance, wire length)
+     - 662
+     - 7,741
+   * - Port buffers
+     - 813
+     - 2,152
+   * - Tie cell copies
+     - 9
+     - 0
+   * - Routed, with taps
+     - 31,764
+     - 53,033
+   * - Routed, without taps
+     - 30,928
+     - 44,163
+
+At detailed placement, before the clock trees and hold repair, the counts are 22,723 for the partition and 44,868 for the top. The partition grows mostly by hold buffers. The top's taps and end caps stand in every standard cell row outside the macros, about 54,500 um², of which its cells fill about a ninth, so they follow the floorplan and not the function. Most of the top's repair buffers (7,552) are added at detailed placement, where the design repair limits wires to 150 um. Four partitions and the top come to 114,262 cells at synthesis and 180,089 routed instances with taps (167,875 without), against the estimate of 95,000.
 
 Traffic and rates
 -----------------
@@ -544,8 +678,8 @@ Sign-off targets
      - 40,000
      - signoff
    * - Planned size
-     - 15,000 instances
-     - 20,000 instances
+     - 28,000 cells at synthesis, 53,000 routed with taps
+     - 21,600 cells at synthesis, 31,800 routed with taps
      - project cell count
    * - Utilization
      - 53%

@@ -21,8 +21,8 @@ The partition `module_receiver` is signed off: its full signoff run from the com
 | Bench runs on RTL | all pass | 11 of 11 | signoff bench check, both levels |
 | Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 29 of 30 and 20 of 20; module_receiver passes | signoff mutants check, doc/verification.rst |
 | Coverage of lines and branches | 90% each | salmon_gbx 100% of lines, 99.5% of branches; module_receiver 100% and 100% | signoff coverage check |
-| Partition size | about 20,000 placed instances | 21,562 cells at synthesis, 30,928 routed (DESKEW_DEPTH 4) | module_receiver_route_2 |
-| Top size | about 15,000 placed instances | 28,034 cells at synthesis, 44,183 routed with 8,870 taps (17,454 buffers), open | top_route_4 |
+| Partition size | about 20,000 placed instances by the statement of work, planned at 21,600 cells at synthesis and 31,800 routed with taps | 21,562 cells at synthesis, 31,764 routed with 836 taps (30,928 without), DESKEW_DEPTH 4 | module_receiver_route_2 |
+| Top size | about 15,000 placed instances by the statement of work (95,000 in all), planned at 28,000 cells at synthesis and 53,000 routed with taps | 28,014 cells and 20 macros at synthesis, 53,033 routed with 8,870 taps (44,163 without), 180,089 in all with four partitions | top_route_4 |
 | Partition utilization | 58% | 54.6% at the start (core sized at depth 6), 67.8% routed, open | own check targets, module_receiver_route_2 |
 | Top utilization | 53% | 53.0% at the start, 55.3% routed | top_place_3, top_route_4 |
 | Channels between partitions | at most 12 um | 10.152 um | top_place_3 |

@@ -2,9 +2,11 @@
 
 salmon-gbx is the die-to-die ADC sample receiver of one 212.5 Gb/s PAM4 lane of a 1.6T optical DSP, in ASAP7. It receives flits from a chiplet-attached ADC over four D2D modules of eight lanes, each on its own forwarded 1 GHz clock, deskews the lanes on a periodic marker, checks a CRC-8 per lane, crosses into the 1.125 GHz core clock through elastic buffers, reorders the flits in sixteen SRAM macros, requests retransmission of damaged or missing flits, and delivers 116-sample blocks in sequence order to the DSP. The top level `salmon_gbx` holds four copies of the hardened partition `module_receiver`.
 
-![Routed top level](runs/pictures/salmon_gbx_routed.png)
+![Routed top level, top_route_4](runs/pictures/top_route_4_layout.png)
 
-![Routed partition](runs/pictures/module_receiver_routed.png)
+![Routed partition, module_receiver_route_2](runs/pictures/module_receiver_route_2_layout.png)
+
+The routed top level of top_route_4 and partition of module_receiver_route_2, drawn by flow/common/picture.tcl with wires, fill and taps hidden. Cells are shaded by unit as the legend under each picture gives. Registers are known by their RTL names, the release strips and output register by their placement regions, and the cells that synthesis or the flow numbered take the unit of most of their neighbours. The SRAM macros, the four partitions and the placement regions are outlined in grey.
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and clocking ([specification](doc/specification.rst)), the [interface](doc/interface.rst) at every port and register, the [protocol model](doc/protocol_model.rst), the [integration notes](doc/integration.rst), the [verification reference](doc/verification.rst) and the [design review](doc/design_review.rst). The flow's runs are recorded in [runs/](runs/runs.rst).
 
@@ -19,8 +21,8 @@ The partition `module_receiver` is signed off: its full signoff run from the com
 | Bench runs on RTL | all pass | 11 of 11 | signoff bench check, both levels |
 | Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 29 of 30 and 20 of 20; module_receiver passes | signoff mutants check, doc/verification.rst |
 | Coverage of lines and branches | 90% each | salmon_gbx 100% of lines, 99.5% of branches; module_receiver 100% and 100% | signoff coverage check |
-| Partition size | about 20,000 placed instances | 21,562 cells at synthesis, 30,928 routed (DESKEW_DEPTH 4) | module_receiver_route_2 |
-| Top size | about 15,000 placed instances | 28,034 cells at synthesis, 44,183 routed with 8,870 taps (17,454 buffers), open | top_route_4 |
+| Partition size | about 20,000 placed instances by the statement of work, planned at 21,600 cells at synthesis and 31,800 routed with taps | 21,562 cells at synthesis, 31,764 routed with 836 taps (30,928 without), DESKEW_DEPTH 4 | module_receiver_route_2 |
+| Top size | about 15,000 placed instances by the statement of work (95,000 in all), planned at 28,000 cells at synthesis and 53,000 routed with taps | 28,014 cells and 20 macros at synthesis, 53,033 routed with 8,870 taps (44,163 without), 180,089 in all with four partitions | top_route_4 |
 | Partition utilization | 58% | 54.6% at the start (core sized at depth 6), 67.8% routed, open | own check targets, module_receiver_route_2 |
 | Top utilization | 53% | 53.0% at the start, 55.3% routed | top_place_3, top_route_4 |
 | Channels between partitions | at most 12 um | 10.152 um | top_place_3 |

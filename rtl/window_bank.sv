@@ -155,13 +155,12 @@ module window_bank #(
   assign head_arrived = accepted & accepted_at_head;
 
   // received bitmap
-  logic [63:0] seq_select;
+  logic [63:0] row_select;
   logic [63:0] release_clear;
   logic [63:0] accept_set;
 
   assign release_clear = read ? head_select : 64'd0;
-  assign seq_select = 64'd1 << seq_row;
-  assign accept_set = (accepted && !(accepted_at_head && read)) ? seq_select : 64'd0;
+  assign accept_set = (accepted && !(accepted_at_head && read)) ? row_select : 64'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || resync) begin
@@ -173,31 +172,32 @@ module window_bank #(
 
   // expected number and request events, compared in the check cycle and
   // applied in the next one while the writer still holds the flit
+  logic        expected_released;
+  logic [11:0] expected_now;
   logic [11:0] ahead_by;
   logic        at_expected;
   logic        ahead;
   logic        trusted;
   logic [11:0] expected_distance;
-  logic        expected_first;
-  logic [5:0]  first_row_after;
+  logic        expected_in_rows;
   logic        checked_trusted;
   logic        checked_own;
   logic        checked_lane0_failed;
   logic        checked_ahead;
   logic        checked_not_behind;
   logic [5:0]  request_expected_row;
-  logic        request_from_expected;
-  logic        request_expected_window;
-  logic        request_expected_behind;
-  logic [5:0]  request_first_row;
 
-  assign ahead_by = flit_seq - expected;
+  // A release of the expected number moves it on to the module's next
+  // number, so that it never falls behind the head. The check uses it as
+  // after this cycle's release, as it does the head.
+  assign expected_released = read & (expected == head);
+  assign expected_now = expected_released ? expected + 12'd4 : expected;
+  assign ahead_by = flit_seq - expected_now;
   assign at_expected = ahead_by == 12'd0;
   assign ahead = ~ahead_by[11] & ~at_expected;
   assign trusted = final_eval & lane0_good & (head_sync ? in_window : winner);
   assign expected_distance = expected - head - {11'd0, release_now};
-  assign expected_first = (ahead_by[11:8] == 4'd0) & (ahead_by[7:0] <= distance[7:0]);
-  assign first_row_after = head_plus_one[7:2] + {5'd0, LATER_BANKS[head_plus_one[1:0]]};
+  assign expected_in_rows = expected_released | (expected_distance < 12'd256);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -215,11 +215,7 @@ module window_bank #(
     end
     checked_ahead <= ahead;
     checked_not_behind <= at_expected | ahead;
-    request_expected_row <= expected[7:2];
-    request_from_expected <= expected_first;
-    request_expected_window <= expected_distance < 12'd256;
-    request_expected_behind <= expected_distance[11];
-    request_first_row <= release_now ? first_row_after : first_row;
+    request_expected_row <= expected_now[7:2];
   end
 
   logic request_range;
@@ -228,79 +224,101 @@ module window_bank #(
 
   assign request_range = checked_trusted & ~reload & checked_ahead;
   assign request_own = checked_own;
-  assign request_lane0 = checked_lane0_failed & ~reload;
+  assign request_lane0 = checked_lane0_failed;
   assign gap = request_range;
 
+  // Every cycle without a synchronized head unloads the expected number, also
+  // when a flit checked under the old head would load it in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reload <= 1'b1;
     end else begin
-      reload <= ~enabled | (~checked_trusted & (reload | ~head_sync));
+      reload <= ~enabled | ~head_sync | (reload & ~checked_trusted);
     end
   end
 
   always_ff @(posedge clk) begin
     if (checked_trusted && (reload || checked_not_behind)) begin
       expected <= flit_seq + 12'd4;
+    end else if (expected_released) begin
+      expected <= expected_now;
     end
   end
 
-  // Skipped rows run from the expected number, or from the head when the
-  // expected number has already left the window, up to the flit. They were
+  // Skipped rows run from the expected number up to the flit. They were
   // never received, so their bits need no check.
   logic [63:0] missing;
-  logic [5:0]  gap_start;
   logic [63:0] gap_from;
   logic [63:0] gap_below;
   logic [63:0] gap_rows;
 
   assign missing = ~bitmap;
-  assign gap_start = request_from_expected ? request_expected_row : request_first_row;
-  assign gap_from = at_or_above(gap_start);
+  assign gap_from = at_or_above(request_expected_row);
   assign gap_below = ~at_or_above(seq_row);
-  assign gap_rows = ~request_range ? '0 : (gap_start <= seq_row) ? (gap_from & gap_below) : (gap_from | gap_below);
+  assign gap_rows = ~request_range ? '0 : (request_expected_row <= seq_row) ? (gap_from & gap_below) : (gap_from | gap_below);
 
-  // After a lane-0 failure the rows are searched one a cycle from the head
-  // for the oldest missing one, which is requested, and then the expected
-  // number is requested. The search starts past a row released this cycle,
-  // and the head moves at most one row in four cycles, so the search stays
-  // ahead of it.
+  // After a lane 0 failure with the expected number loaded, the expected
+  // number is requested at once and the rows from the head up to it are
+  // searched one a cycle, every missing row being requested. Without it,
+  // the search covers the window and requests the oldest missing row only.
+  // The search starts past a row released this cycle, and the head moves at
+  // most one row in four cycles, so the search stays ahead of it.
+  logic [5:0] expected_row;
+  logic       expected_request;
   logic       search_active;
+  logic [5:0] search_start;
   logic [5:0] search_row;
   logic [5:0] search_stop;
   logic       search_to_expected;
+  logic       search_found;
   logic       search_hit;
   logic       search_last;
 
+  assign expected_row = expected_now[7:2];
+  assign expected_request = request_lane0 & ~reload & expected_in_rows;
+  assign search_start = first_row + {5'd0, read};
   assign search_hit = search_active & missing[search_row];
   assign search_last = search_row == search_stop;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !head_sync) begin
       search_active <= 1'b0;
-    end else if (request_lane0 && !request_expected_behind) begin
-      search_active <= 1'b1;
+    end else if (request_lane0) begin
+      search_active <= ~expected_request | (search_start != expected_row);
     end else if (search_last || (search_hit && !search_to_expected)) begin
       search_active <= 1'b0;
     end
     if (request_lane0) begin
-      search_row <= first_row + {5'd0, read};
-      search_stop <= request_expected_window ? request_expected_row : first_row - 6'd1;
-      search_to_expected <= request_expected_window;
-    end else if (search_hit) begin
-      search_row <= search_stop;
+      search_row <= search_start;
+      search_to_expected <= ~reload;
+      search_found <= 1'b0;
+      if (reload) begin
+        search_stop <= search_start + 6'd59;
+      end else if (expected_in_rows) begin
+        search_stop <= expected_row - 6'd1;
+      end else begin
+        search_stop <= search_start - 6'd1;
+      end
     end else if (search_active) begin
       search_row <= search_row + 6'd1;
+      search_found <= search_found | search_hit;
     end
   end
 
-  // a flit with lane 0 good and another lane failed asks for its own number
-  logic [63:0] own_row;
+  // A flit with lane 0 good and another lane failed asks for its own number.
+  // A flit with lane 0 failed is never accepted, so its row select is free
+  // for the expected number.
+  logic [63:0] single_row;
   logic [63:0] request_set;
 
-  assign own_row = request_own ? (missing & seq_select) : '0;
-  assign request_set = gap_rows | own_row | (search_hit ? (64'd1 << search_row) : '0);
-  assign request_event = request_range | request_own | search_hit;
+  assign row_select = 64'd1 << (request_lane0 ? expected_row : seq_row);
+  assign single_row = (request_own | expected_request) ? (missing & row_select) : '0;
+  assign request_set = gap_rows | single_row | (search_hit ? (64'd1 << search_row) : '0);
+
+  // Of the rows found by a search only the first restarts the sender's scan.
+  // The later ones lie further from the head, and a restart on each of them
+  // would hold the scan at the head's group until the search ends.
+  assign request_event = request_range | request_own | expected_request | (search_hit & ~search_found);
 
   // request-pending bits
   always_ff @(posedge clk) begin

@@ -115,7 +115,7 @@ What the PHY must provide
 - rx_valid high in every cycle that carries words. A cycle with rx_valid low pauses all eight lanes of the module together.
 - The flit format of the interface specification, with a marker flit in every 32nd slot of each module and idle flits in the slots that carry no data.
 - Data flit s on module s mod 4, with each module's data flits ascending by 4. A flit on the wrong module is dropped and counted in DROPPED.
-- The retransmit sideband taken on core_clk within the 400 ps output budget, at most one request per cycle with no handshake. Each request is answered by sending that flit again on its module in the next free non-marker slot, ahead of new data. A request for a number that the PHY has not sent yet, or no longer holds, must be ignored. A request after a lane 0 failure can name a module's expected number before the sender reaches it, and a request can also name a number that has already been answered. The block sends no request for a number outside the 256 entries ahead of its head.
+- The retransmit sideband taken on core_clk within the 400 ps output budget, at most one request per cycle with no handshake. Each request is answered by sending that flit again on its module in the next free non-marker slot, ahead of new data. A request for a number that the PHY has not sent yet, or no longer holds, must be ignored. A request after a lane 0 failure can name a module's expected number before the sender reaches it, and a request can also name a number that has already been answered. One lane 0 failure can request every number that its module is missing in the 256 entries, up to 64, and a number can be requested several times before its answer arrives. The block sends no request for a number outside the 256 entries ahead of its head.
 - An answer fast enough to beat the 200 ns timer. The gap is seen about 4 ns after the missing flit's turn begins and the request leaves four core cycles after the check, about 3.6 ns later. The resent flit then takes 4 ns on the link and up to 11.5 ns from its last word at the pins to its bitmap bit. This leaves the PHY about 176 ns from retx_valid to the first word of the resent flit at the pins, including its wait for a slot, less 0.89 ns for each request that leaves ahead of it in a burst.
 - One reset per module (phy{m}_rst_n), asynchronous, held for at least 8 ns with its rxclk and core_clk running.
 

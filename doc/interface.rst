@@ -594,13 +594,13 @@ Each module keeps the number it expects next. The expected number moves only on 
    * - 0
      - The flit is at the expected number, which advances to s + 4.
    * - 1 to 2047
-     - A gap. Every skipped number of the module, from the expected number up to s - 4, is requested, the expected number moves to s + 4, and GAPS counts one. When the expected number is already behind the head, the skipped numbers are taken from the module's first number at or after the head.
+     - A gap. Every skipped number of the module, from the expected number up to s - 4, is requested, the expected number moves to s + 4, and GAPS counts one.
    * - 2048 to 4095
      - A retransmission. It is handled by the distance classes and moves nothing.
 
-The expected number is unloaded after reset, while the head is unsynchronized and for as long as the module is disabled in the tracker's view. The first flit that would move it then loads it to s + 4 with no requests. A module is reloaded in this way after it is re-enabled or realigned, and a flit that arrives in the cycle of the re-enable causes no gap request.
+The expected number also follows the head. When the head releases a module's expected number n, as data or as an erasure, the expected number moves to n + 4. A flit of the module checked in the cycle of that release is compared with n + 4, as the distance classes use the head after the release. A loaded expected number therefore lies 0 to 259 past the head after the cycle's release, and never behind it. A module whose numbers are erased while none of its flits arrive (for example when its rxclk stops with status_aligned high) resumes with a gap from its first number at or after the head, however long it was silent. A first flit at exactly that number counts no gap, because the numbers before it were released and not skipped.
 
-The expected number does not follow the head. It stays where the module's last flit left it while the head releases the module's numbers as erasures. A module that stays enabled in the tracker's view while none of its flits arrive for more than 2,047 numbers (about 2.1 us, for example when its rxclk stops with status_aligned high) then sees its next flits as retransmissions, and their gaps are not requested until the numbers come round again. This case is listed as open in the design review (L2).
+The expected number is unloaded after reset, after every cycle in which the head is unsynchronized and for as long as the module is disabled in the tracker's view. The first flit that would move it then loads it to s + 4 with no requests. A module is reloaded in this way after it is re-enabled or realigned and after every head setting, and a flit that arrives in the cycle of the re-enable causes no gap request. A flit checked under the old head in the cycle before the head becomes unsynchronized leaves the expected number unloaded as well.
 
 Retransmit requests
 ~~~~~~~~~~~~~~~~~~~
@@ -611,11 +611,26 @@ The causes of requests are:
 
 - A gap, for each skipped number as above.
 - A flit with lane 0 good and another lane failed, for its own number when its bit is clear. When it is at or ahead of the module's expected number, the skipped numbers are requested too and the expected number moves past it.
-- A flit with lane 0 failed, while the head is synchronized and the module's expected number is loaded. The module's rows are searched one row per cycle (up to 64 cycles) from the head. When the expected number lies at d from 0 to 255, the search runs up to it, requests the oldest missing number it finds and then the expected number if it is missing. Otherwise it requests the oldest missing number of the module at d from 0 to 255. When the expected number is behind the head, nothing is requested.
+- A flit with lane 0 failed, while the head is synchronized, as given below.
 
-A lane 0 failure requests nothing while the module's expected number is unloaded, and it never requests the missing numbers between the oldest and the expected number. A retransmission that fails on lane 0 while an older number of its module is missing for good is therefore erased rather than requested again. Both cases are listed as open in the design review.
+A flit whose lane 0 CRC fails may be a new flit of its module or a retransmission of any number that the module is missing, so the requests cover all of them. With the failure checked in cycle C, the head and the expected number E are taken as in cycle C + 1 after that cycle's release.
 
-The requests are sent by a two-stage scan over groups of 16 entries (four rows of all four banks), starting from the head's group. The first stage registers the pending bits of one group, and the second sends the entry of that group nearest the head, one request per core cycle on retx_valid and retx_seq. A group with no pending bit takes two cycles, and any new request restarts the scan at the head's group, so the pending number nearest the head leaves first. A request leaves on retx_valid at the earliest four core cycles after the check of the flit that raised it.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module's expected number
+     - Requests of one lane 0 failure
+   * - Loaded, E at d from 0 to 255
+     - E, set in C + 1. Every missing number of the module from its first number at or after the head up to E - 4, one row per cycle from C + 2, oldest first.
+   * - Loaded, E at d from 256 to 259
+     - Every missing number of the module at d from 0 to 255, one row per cycle from C + 2, oldest first (64 rows).
+   * - Unloaded
+     - The oldest missing number of the module at d from 0 to 239, found by a search of at most 60 rows from C + 2, which ends at the first missing row.
+
+The search takes one row of the module's bank per cycle, so the last row of a full search is visited in C + 65. The search starts past a row released in C + 1, and the head moves at most one row of a bank in four cycles, so the search stays ahead of it. A new lane 0 failure of the module restarts its search from the head with its own E. With no expected number, every failure requests the same oldest missing number again until its flit arrives or it is released, so the PHY sees repeated requests for one number.
+
+The requests are sent by a two-stage scan over groups of 16 entries (four rows of all four banks), starting from the head's group. The first stage registers the pending bits of one group, and the second sends the entry of that group nearest the head, one request per core cycle on retx_valid and retx_seq. A group with no pending bit takes two cycles. A gap, a flit's own number, the E of a lane 0 failure and the first row found by a search each restart the scan at the head's group, so the pending number nearest the head leaves first. The later rows of a search do not restart it, because they lie further from the head, and a scan that has passed them picks them up on its next round of the 16 groups. A request leaves on retx_valid at the earliest four core cycles after the check of the flit that raised it.
 
 A pending bit is cleared when its request is sent, when its flit is accepted, when the number is released, while the head is unsynchronized and while its module is disabled in the tracker's view. No request is sent for a disabled module. A request can leave in the cycle its flit is accepted, which sends one needless request. Its answer is dropped as a duplicate.
 
@@ -796,6 +811,10 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - The read goes first and the write follows in the next cycle. The next read of that bank is at least four cycles later, so the write is never held twice. The SRAM never sees a read and a write in one cycle.
    * - Arrival of a number in the cycle it is erased
      - The erasure stands, and the arrival is behind and dropped.
+   * - Release of a module's expected number in the cycle a flit of that module is checked
+     - The flit is compared with the moved expected number. A flit at the module's next number is no gap.
+   * - Lane 0 failure of a module while a search of that module runs
+     - The search starts again from the head, with the limits of the new failure.
    * - Arrival 255 past the head while the head's row is read
      - The flit is in the guard class and is written one cycle later. The read returns the old flit.
    * - Several flits that could set the head in one cycle

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. The first round found R1 to R14 and the plan was corrected for all of them but R7. A second round on the corrected plan found C1 to C6, which are fixed in the specification. The Murphi models then found L1 to L5, P1 and P2. Each finding names the bench run, Murphi model or flow run that covers it. The bench runs are workload, latency, skew, errors, rxstop, race, enable, resets, axil and header, and all ten pass on the RTL as built.
+The plan was reviewed against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. The first round found R1 to R14 and the plan was corrected for all of them but R7. A second round on the corrected plan found C1 to C6, which are fixed in the specification. The Murphi models then found L1 to L5, P1 and P2. Each finding names the bench run, Murphi model or flow run that covers it. The bench runs are workload, latency, skew, errors, rxstop, race, enable, resets, axil, header and counters. All pass on the RTL as built except errors and resets, each of which fails at one case that checks the lane 0 requests from before L4 and O1 were built (verification reference, Misses). The statuses below that cite these two runs refer to their other cases.
 
 First review
 ------------
@@ -79,9 +79,9 @@ First review
    * - R11
      - A lane 0 CRC failure on a retransmitted flit requests the module's expected number, so the flit itself is never requested again and is erased at 200 ns.
      - minor
-     - A lane 0 failure also requests the module's oldest missing number in the window.
+     - A lane 0 failure also requests the module's oldest missing number in the window, and with L4 every missing number of the module up to its expected number.
      - bench run errors
-     - Built in part, L4 open. Bench run errors passes
+     - Built, with L4. The L4 bench case is to be added in run errors
    * - R12
      - Counters clocked on cfg_clk miss single-cycle core_clk events.
      - minor
@@ -154,7 +154,7 @@ Second review
 Model findings and open items
 -----------------------------
 
-The Murphi counterexamples are described in the protocol model. The traces of the rules that the RTL implements are bench cases at full size, listed in the verification reference. L2 and L4 are not built in the RTL and have none.
+The Murphi counterexamples are described in the protocol model. The traces of the rules that the RTL implements are bench cases at full size, listed in the verification reference. L2, L4 and O1 are built in the RTL, and their bench cases are still to be added.
 
 .. list-table::
    :header-rows: 1
@@ -169,17 +169,17 @@ The Murphi counterexamples are described in the protocol model. The traces of th
      - Murphi model link.m, bench run rxstop
      - Built. Trace is a bench case in run rxstop
    * - L2
-     - The model moves a module's expected number on when the head releases it. The RTL leaves the expected number in place and takes gap requests from the head. A module enabled with no flits for more than 2,047 numbers then has its gaps unrequested until the numbers come round.
+     - When the head releases a module's expected number, the expected number moves on to the module's next number, so a module enabled with no flits for more than 2,047 numbers keeps its gap requests. Built, as in the model.
      - Murphi model link.m
-     - Open. Not built, no bench case
+     - Built. Bench case to be added in run rxstop
    * - L3
      - The PHY ignores requests for numbers it has not sent or no longer holds. A requirement on the PHY (integration notes), kept by the bench's sender model.
      - Murphi model link.m, bench run errors
      - Built in the bench's sender. Trace is a bench case in run errors
    * - L4
-     - The model requests every missing number of the module from the head up to its expected number on a lane 0 failure. The RTL requests the oldest missing number and the expected number only, so a retransmission that fails on lane 0 while an older number of its module is missing for good is erased.
+     - A lane 0 failure requests every missing number of the module from the head up to its expected number, so a retransmission that fails on lane 0 while an older number of its module is missing for good is requested again. Built, as in the model.
      - Murphi model link.m
-     - Open. Not built, no bench case
+     - Built. Bench case to be added in run errors
    * - L5
      - Only window and guard flits move or load an expected number, behind-class flits never. Built.
      - Murphi model link.m, bench run resets
@@ -193,9 +193,9 @@ The Murphi counterexamples are described in the protocol model. The traces of th
      - Murphi model tracker_pipeline.m, bench run race
      - Built
    * - O1
-     - A lane 0 failure requests nothing while the module's expected number is unloaded (after reset, a head setting or a re-enable, before the module's first trusted flit). The message model requests the oldest missing number in that case.
-     - Not covered
-     - Open
+     - A lane 0 failure while the module's expected number is unloaded (after reset, a head setting or a re-enable, before the module's first trusted flit) requests the oldest missing number of the module at d from 0 to 239. Built, as in the message model.
+     - Murphi model link.m
+     - Built. Bench case to be added in run resets
    * - O2
      - The tracker did not drop a flit whose number belongs to another module (s[1:0] differs from m). It was stored in its module's bank at row s[7:2] and released in place of that row's number.
      - bench run errors (flit on the wrong module)

@@ -169,7 +169,7 @@ The interface specification does not state these points. The models take them as
 Counterexamples and rule changes
 --------------------------------
 
-Each case is reproduced by setting its rule option to false at the top of its model. Traces are given at model size, where the guard starts 5 past the head. The Test column names the bench run that exercises the rule at full size. The traces of L1, L3, L5 and P1 are bench cases in those runs (see the verification reference). L2 and L4 are not built in the RTL and have no bench case.
+Each case is reproduced by setting its rule option to false at the top of its model. Traces are given at model size, where the guard starts 5 past the head. The Test column names the bench run that exercises the rule at full size. The traces of L1, L3, L5 and P1 are bench cases in those runs (see the verification reference). L2 and L4 are built in the RTL, and their bench cases are still to be added.
 
 .. list-table::
    :header-rows: 1
@@ -188,17 +188,17 @@ Each case is reproduced by setting its rule option to false at the top of its mo
    * - L2
      - EXPECTED_FOLLOWS_HEAD
      - Module 1's rxclk stops with its lanes enabled. The head erases module 1's numbers while module 0 delivers, and module 1's expected number stays where it was. Half the sequence space later it compares as ahead of the window, so the module's next flits count as retransmissions and its losses are never requested.
-     - When the head releases a module's expected number, the expected number moves on to the module's next number. Not built in the RTL, which starts gap requests at the head instead (open).
+     - When the head releases a module's expected number, the expected number moves on to the module's next number. Built in the RTL.
      - bench run rxstop
    * - L3
      - SENDER_IGNORES_UNSENT
      - The head is set from module 1's flit 1. A late copy of flit 0 arrives after its number was erased, with lane 0 failed. Module 0 has no expected number yet, so its oldest missing number in the window, 2, is requested before the sender has sent it.
-     - A request may name a number the sender has not sent yet, or no longer holds. The sender ignores such a request. Lane-0 failures also request the module's expected number, which is often not sent yet. Built as a requirement on the PHY and in the bench's sender. The RTL requests nothing on a lane-0 failure while the module's expected number is unloaded, as in this trace (open).
+     - A request may name a number the sender has not sent yet, or no longer holds. The sender ignores such a request. Lane-0 failures also request the module's expected number, which is often not sent yet. Built as a requirement on the PHY and in the bench's sender. The RTL makes the same request in this trace (O1 in the design review).
      - bench run errors
    * - L4
      - LANE0_REQUESTS_MODULE
      - The head is set from module 1's flit 1. Module 0's number 0 is missing and, being older than module 0's first flit, is never requested. Flit 2 fails on lane 3 and is requested. Its retransmission fails on lane 0, which requests the expected number (4) and the oldest missing number (0). Number 2 is never requested again and is erased.
-     - A lane-0 failure also requests every missing number of its module from the head up to its expected number. Not built in the RTL, which requests the oldest missing number and the expected number only (open).
+     - A lane-0 failure also requests every missing number of its module from the head up to its expected number. Built in the RTL.
      - bench run errors
    * - L5
      - EXPECTED_IGNORES_BEHIND
@@ -221,7 +221,7 @@ With the partition's half-flits spaced at least two cycles apart (HALVES_BACK_TO
 RTL differences
 ---------------
 
-The tracker RTL follows the rules above with three differences, listed as open in the design review. Rule L2 is not built. The expected number stays in place and gap requests start at the head, which holds as long as no enabled module is silent for more than 2,047 numbers. Rule L4 is not built. A lane-0 failure requests the module's oldest missing number and its expected number, found by a search of one row per cycle from the head. A lane-0 failure requests nothing while the module's expected number is unloaded, where the message model requests the oldest missing number. The RTL also spreads a check over two cycles (interface specification, Timing of a check), which neither model follows cycle by cycle.
+The tracker RTL follows the rules above, L2 and L4 included, and requests the oldest missing number on a lane-0 failure while the module's expected number is unloaded, as the message model does. It spreads a check over two cycles (interface specification, Timing of a check) and the requests of a lane-0 failure over a search of one row per cycle, which neither model follows cycle by cycle. The search takes the head and the expected number of the cycle after the check, which matches a model run in which that cycle's release comes before the failure.
 
 Not covered
 -----------

@@ -107,17 +107,17 @@ Each counterexample of the protocol model is a bench case at full size where the
      - rxstop. A flit 245 past a missing head with lane 3 failed. Its own number is requested, and the retransmission is written in the guard and releases the head at once
      - Bench case
    * - L2
-     - None. The RTL leaves the expected number in place while the head releases the module's numbers
-     - Not built in the RTL, no bench case
+     - To be added in rxstop. A module's rxclk stopped with status_aligned high for more than 2,047 numbers and restarted, after which its gaps must be requested
+     - Built in the RTL, bench case to be added
    * - L3
      - errors. A retransmission fails on lane 0 while its module's expected number has not been sent. The expected number is requested and the sender ignores the request. The sender never answers a request for a number it has not sent, in every run
      - Bench case
    * - L4
-     - None. A lane 0 failure requests only the oldest missing number and the expected number. The part that is built, the search for the oldest missing number over later rows, is the errors case on every module
-     - Not built in the RTL, no bench case
+     - To be added in errors. A retransmission that fails on lane 0 while an older number of its module is missing for good, which must be requested again. The search over later rows is the errors case on every module
+     - Built in the RTL, bench case to be added
    * - L5
      - resets. After a core reset a good flit of module 0 arrives from far behind the head while its other flits fail on lane 0. Neither loads the expected number, so module 0's next good flit raises no gap and no request
-     - Bench case
+     - Bench case, failing since O1 was built (Misses)
    * - P1
      - race. core_clk held so that every elastic buffer restarts with several half-flits while the release reads a bank in every cycle. No half-flit is dropped and no request is raised
      - Bench case
@@ -125,7 +125,28 @@ Each counterexample of the protocol model is a bench case at full size where the
      - race. A retransmission timed to the cycle its number is erased, and a flit 255 past the head while its row is read
      - Bench case
 
-The RTL also requests nothing on a lane 0 failure while the module's expected number is unloaded (O1 in the design review), and the L5 case checks that behaviour as specified.
+A lane 0 failure while the module's expected number is unloaded requests the module's oldest missing number (O1 in the design review). This is built in the RTL, and its bench case is still to be added. The L5 case in resets checks the earlier behaviour, in which such a failure requested nothing, and now fails (Misses).
+
+Misses
+------
+
+Two cases check the lane 0 requests from before L4 and O1 were built, and fail on the RTL as built. They stay in the bench until they are rewritten for the new rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Run
+     - Case
+     - Failure
+   * - errors
+     - expected number beyond the guard
+     - The lane 0 failure requests every missing number of module 2 in the rows (L4), where the case allows only the oldest. Its check reports 15 numbers requested, and RETX_REQUESTS moves by 129 against 60 to 80.
+   * - resets
+     - flit from behind while unloaded
+     - Module 0's lane 0 failures after the core reset request its oldest missing number (O1), which the case forbids. Answered requests then load the expected number, and GAPS moves by 1 against 0. The run stops at its limit of 20 errors inside this case, so its later cases (core reset sweep, PHY resets, cfg resets and all resets together) are not run by ``make sim``.
+
+With seeds 2 to 6, errors and resets fail in the same cases and the nine other runs pass, except that errors also misses its burst spread (41 cycles against 40) with seed 5, as it does on the RTL before L2, L4 and O1.
 
 Mutation testing
 ----------------
@@ -185,4 +206,4 @@ The bench runs on the RTL only here. Gate-level runs, the scan shift through the
 RTL freeze
 ----------
 
-The RTL is frozen at commit c08f3f2. The last changes before it were the bank-by-bank release stage, which answers the SRAM-band congestion of the top's trial global route (R6), and the tracker's turn count, which now starts from zero after every resynchronisation of the head. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message, and the bench, coverage and mutation checks are run again on it.
+The RTL is frozen at commit c08f3f2. The last changes before it were the bank-by-bank release stage, which answers the SRAM-band congestion of the top's trial global route (R6), and the tracker's turn count, which now starts from zero after every resynchronisation of the head. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message, and the bench, coverage and mutation checks are run again on it. The tracker change that built L2, L4 and O1 of the design review has been run through ``make sim`` and the four-state reset simulation only. The coverage and mutation checks have not been run on it.

@@ -16,7 +16,7 @@ The partition `module_receiver` is signed off: its full signoff run from the com
 |---|---|---|---|
 | Throughput (bench_blocks_per_kcycle) | at least 814 | 861 | bench run workload (signoff bench check) |
 | Latency (bench_latency_cycles) | at most 18 core cycles | 12 | bench run latency (signoff bench check) |
-| Bench runs on RTL | all pass | 11 of 11 | signoff bench check, both levels |
+| Bench runs on RTL | all pass | 9 of 11 (errors and resets fail at one case each, doc/verification.rst) | make sim |
 | Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 29 of 30 and 20 of 20; module_receiver passes | signoff mutants check, doc/verification.rst |
 | Coverage of lines and branches | 90% each | salmon_gbx 100% of lines, 99.5% of branches; module_receiver 100% and 100% | signoff coverage check |
 | Partition size | about 20,000 placed instances | 21,562 cells at synthesis, 30,928 routed (DESKEW_DEPTH 4) | module_receiver_route_2 |

@@ -197,7 +197,7 @@ module window_bank #(
   assign ahead = ~ahead_by[11] & ~at_expected;
   assign trusted = final_eval & lane0_good & (head_sync ? in_window : winner);
   assign expected_distance = expected - head - {11'd0, release_now};
-  assign expected_in_rows = expected_released | (expected_distance < 12'd256);
+  assign expected_in_rows = expected_released | (expected_distance[11:8] == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -121,7 +121,8 @@
       "+test=resets",
       "+test=axil",
       "+test=header",
-      "+test=counters"
+      "+test=counters",
+      "+test=link_rules"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,7 +3,7 @@
 SIM_DIR ?= build/sim
 SIM_JOBS ?= 3
 SIM_PERIOD_NS ?= 0.88889
-SIM_TESTS ?= workload latency skew errors rxstop race enable resets axil header counters
+SIM_TESTS ?= workload latency skew errors rxstop race enable resets axil header counters link_rules
 
 SIM_RTL = $(sort $(wildcard rtl/*.sv)) rtl/sim/fakeram7_64x256.sv
 SIM_CELLS = tb/cells/ICGx1_ASAP7_75t_R.sv
@@ -37,7 +37,8 @@ sim: $(SIM_BIN)
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
 	    printf '%-10s pass %6.2f s\n' $$test $$seconds; \
 	  else \
-	    printf '%-10s FAIL %6.2f s (%s)\n' $$test $$seconds "$$last"; \
+	    cause=$$(grep -m 1 -e '^ERROR' -e '^BENCH FAIL' $(SIM_DIR)/$$test.log || echo "$$last"); \
+	    printf '%-10s FAIL %6.2f s (%s)\n' $$test $$seconds "$$cause"; \
 	    failed="$$failed $$test"; \
 	  fi; \
 	  grep -h '^FIGURE' $(SIM_DIR)/$$test.log || true; \

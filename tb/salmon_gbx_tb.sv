@@ -879,14 +879,16 @@ module salmon_gbx_tb;
     request_at = request_cycle(first, first_cycle);
     if (request_at < 0)
       report_error($sformatf("lane 0 failure with the expected number beyond the guard: %0d not requested", first));
+
+    // the other missing numbers of module 2 up to the guard may follow (rule L4, run link_rules)
     foreach (request_log[i])
-      if (request_log[i].cycle >= first_cycle && request_log[i].seq != first)
+      if (request_log[i].cycle >= first_cycle && (request_log[i].seq[1:0] != 2'd2 || seq_distance(first, request_log[i].seq) > 252))
         report_error($sformatf("lane 0 failure with the expected number beyond the guard: %0d requested",
                                request_log[i].seq));
     resume();
     wait_released(s + 12'd8, 1500.0, "flit after the expected number beyond the guard");
     run_ns(100.0);
-    expect_requests(60, 80);
+    expect_requests(60, 150);
     expect_range(CNT_GAPS, 2, 3);
     expect_range(CNT_DROPPED, 0, 4);
     checkpoint("expected number beyond the guard");
@@ -1551,11 +1553,15 @@ module salmon_gbx_tb;
 
     // flit from behind while unloaded
     // Neither a lane 0 failure nor a flit from behind loads the expected number, so no gap follows.
+    // A lane 0 failure may request module 0's oldest missing number (rule O1), which is never answered here.
     set_all_modules(EXPECT_EITHER, 0, 1, 0);
+    module_disabled[0] = 0;
     chk_resync = 1;
     s = phy_next_seq[0];
-    for (int i = 0; i < 28; i++)
+    for (int i = 0; i < 28; i++) begin
       add_damage(s + 12'(4 * i), 0, 0, 2, 32'h0000_0100);
+      ignore_request[s + 12'(4 * i)] = 1;
+    end
     core_reset_pulse(8.0);
     run_ns(12.0);
     set_module(1, EXPECT_DATA, 1, 1, 0);
@@ -1573,7 +1579,7 @@ module salmon_gbx_tb;
     set_module(0, EXPECT_DATA, 1, 1, 0);
     settle_resync();
     set_all_modules(EXPECT_DATA, 1, 0, 0);
-    expect_requests(0, 0);
+    expect_requests(0, 28);
     expect_range(CNT_GAPS, 0, 0);
     expect_range(CNT_CRC, 10, 28);
     expect_range(CNT_DROPPED, 1, 12);
@@ -2177,6 +2183,244 @@ module salmon_gbx_tb;
     checkpoint("after saturation");
   endtask
 
+  // L4 on a running link: a retransmission that fails on lane 0 while an older number of its module is missing
+  // for good must be requested again, or it is erased.
+  task automatic retransmission_behind_loss(int m);
+    seq_t older;
+    seq_t retried;
+    longint failed_cycle;
+    real deadline;
+    older = ahead(m, 3);
+    retried = older + 12'd4;
+    lost[older] = 1;
+    ignore_request[older] = 1;
+    plan(older, EXPECT_ERASURE);
+    add_damage(retried, 0, 3, 1, 32'h0000_0800);
+    add_damage(retried, 1, 0, 2, 32'h0020_0000);
+    deadline = $realtime + 600.0;
+    while (!(sent[retried] && attempts[retried] >= 2) && $realtime < deadline)
+      #1.0;
+    if (!(sent[retried] && attempts[retried] >= 2)) begin
+      report_error($sformatf("L4: retransmission of %0d not sent", retried));
+      return;
+    end
+    failed_cycle = cycle_at(last_word_ns[retried]);
+    wait_out(retried, 1200.0, "retransmission failed on lane 0");
+    if (request_cycle(retried, failed_cycle) < 0)
+      report_error($sformatf("L4: %0d not requested again after its retransmission failed on lane 0, with %0d of module %0d missing",
+                             retried, older, m));
+    run_ns(60.0);
+  endtask
+
+  // L4 with the expected number beyond the guard: every missing number of the module at d from 0 to 255
+  task automatic lane0_failure_beyond_guard();
+    seq_t h;
+    seq_t first;
+    seq_t s;
+    longint first_cycle;
+    int missing;
+    seq_t first_missing;
+    drain();
+    h = chk_last + 12'd1;
+    first = h + 12'((2 - int'(h[1:0]) + 4) % 4);
+    s = first + 12'd252;
+    ignore_request[s] = 1;
+    plan(s, EXPECT_ERASURE);
+    allow_requests(2, 1500.0);
+    add_damage(s, 0, 3, 2, 32'h0000_2000);
+    send_at(s, $realtime + 6.0);
+    run_ns(150.0);
+    add_damage(s + 12'd4, 0, 0, 0, 32'h0000_0080);
+    first_cycle = core_cycle;
+    send_at(s + 12'd4, $realtime + 6.0);
+    run_ns(400.0);
+    missing = 0;
+    first_missing = '0;
+    for (int k = 0; k < 64; k++)
+      if (request_cycle(first + 12'(4 * k), first_cycle) < 0) begin
+        if (missing == 0)
+          first_missing = first + 12'(4 * k);
+        missing++;
+      end
+    if (missing > 0)
+      report_error($sformatf("L4: lane 0 failure with the expected number beyond the guard left %0d of 64 missing numbers of module 2 unrequested, the first %0d",
+                             missing, first_missing));
+    resume();
+    wait_released(s + 12'd8, 1500.0, "flit after the expected number beyond the guard");
+    run_ns(100.0);
+  endtask
+
+  // O1 after a core reset: head set by module 3, then module 0 fails on lane 0 before its first trusted flit
+  task automatic lane0_failure_after_core_reset();
+    seq_t x;
+    longint first_cycle;
+    drain();
+    x = phy_next_seq[0];
+    set_all_modules(EXPECT_EITHER, 0, 0, 0);
+
+    // the head restarts at x, three below the module 3 flit that sets it
+    chk_last = x - 12'd1;
+    core_reset_pulse(8.0);
+    run_ns(20.0);
+
+    // a failed copy while unsynchronized raises nothing
+    plan(x, EXPECT_DATA);
+    add_damage(x, 0, 0, 2, 32'h0000_0100);
+    send_on(0, x, $realtime + 4.0);
+    while (special_pending[0])
+      #1.0;
+    run_ns(10.0);
+
+    // module 3 sets the head to x
+    plan(x + 12'd3, EXPECT_DATA);
+    send_on(3, x + 12'd3, $realtime + 4.0);
+    while (special_pending[3])
+      #1.0;
+    run_ns(30.0);
+    expect_reg(REG_STATUS, 32'h1FF, "head set after core reset");
+
+    plan(x + 12'd4, EXPECT_EITHER);
+    add_damage(x + 12'd4, 0, 0, 1, 32'h0004_0000);
+    first_cycle = core_cycle;
+    send_on(0, x + 12'd4, $realtime + 4.0);
+    wait_out(x, 600.0, "head after a core reset");
+    if (request_cycle(x, first_cycle) < 0)
+      report_error($sformatf("O1: lane 0 failure of module 0 after a core reset did not request %0d, the oldest missing number of the module",
+                             x));
+    if (release_erasure[x])
+      report_error($sformatf("O1: %0d erased after a lane 0 failure of its module after a core reset", x));
+    resume();
+    run_ns(30.0);
+    set_all_modules(EXPECT_DATA, 1, 0, 0);
+    run_ns(300.0);
+  endtask
+
+  // O1 after a re-enable: the oldest missing number at the head of a quiet link is requested
+  task automatic lane0_failure_after_enable();
+    seq_t h;
+    seq_t oldest;
+    seq_t failed;
+    longint first_cycle;
+    drain();
+    set_module(1, EXPECT_EITHER, 0, 1, 0);
+    reg_write(REG_LANE_ENABLE, 32'hFFFF_00FF);
+    run_ns(100.0);
+    reg_write(REG_LANE_ENABLE, 32'hFFFF_FFFF);
+    wait_status(32'h022, 32'h022, 1000.0, "module 1 re-enabled");
+    run_ns(20.0);
+    set_module(1, EXPECT_DATA, 1, 0, 0);
+    h = chk_last + 12'd1;
+    oldest = h + 12'((1 - int'(h[1:0]) + 4) % 4);
+    failed = oldest + 12'd8;
+    allow_requests(1, 300.0);
+    add_damage(failed, 0, 0, 1, 32'h0000_0040);
+    first_cycle = core_cycle;
+    send_at(failed, $realtime + 6.0);
+    run_ns(150.0);
+    if (request_cycle(oldest, first_cycle) < 0)
+      report_error($sformatf("O1: lane 0 failure of module 1 after a re-enable did not request %0d, the oldest missing number of the module",
+                             oldest));
+    foreach (request_log[i])
+      if (request_log[i].cycle >= first_cycle && request_log[i].seq != oldest)
+        report_error($sformatf("O1: lane 0 failure of module 1 after a re-enable requested %0d", request_log[i].seq));
+    resume();
+    wait_released(failed, 1000.0, "failed flit after a re-enable");
+    run_ns(100.0);
+  endtask
+
+  // L2: module 1 silent for more than 2,047 numbers with its rxclk stopped and status_aligned high
+  task automatic silent_module();
+    seq_t stop;
+    seq_t restart;
+    seq_t missing;
+    int silence;
+    longint first_cycle;
+
+    // idle flits first, so that no data flit is held in the partition while rxclk is stopped
+    set_module(1, EXPECT_EITHER, 0, 0, 0);
+    phy_send_data[1] = 0;
+    run_ns(60.0);
+    stop = phy_next_seq[1];
+    note_silent(stop, 700);
+    phy_rx_stop[1] = 1;
+    run_ns(1200.0);
+    expect_reg(REG_STATUS, 32'h1FF, "module 1 with rxclk stopped");
+    run_ns(1200.0);
+    phy_rx_stop[1] = 0;
+    run_ns(60.0);
+    expect_reg(REG_STATUS, 32'h1FF, "module 1 after rxclk restart");
+
+    // numbers from the restart on get fresh sender records
+    restart = phy_next_seq[2] + 12'd3;
+    for (int k = 0; k < 512; k++) begin
+      clear_sender_record(restart + 12'(4 * k));
+      clear_record(restart + 12'(4 * k));
+    end
+    set_module(1, EXPECT_EITHER, 1, 0, 0);
+    phy_next_seq[1] = restart;
+    phy_send_data[1] = 1;
+    wait_released(restart, 1500.0, "first flit after the silence");
+    set_module(1, EXPECT_DATA, 1, 0, 0);
+    run_ns(200.0);
+
+    missing = ahead(1, 3);
+    silence = seq_distance(stop, missing + 12'd4);
+    $display("%0.3f ns: module 1 silent from %0d, loses %0d at %0d numbers from its last expected number", $realtime,
+             stop, missing, silence);
+    if (silence < 2100 || silence > 4000)
+      report_error($sformatf("L2: loss %0d numbers after the silence began, 2,100 to 4,000 needed", silence));
+    lost[missing] = 1;
+    first_cycle = core_cycle;
+    wait_out(missing, 800.0, "number lost after a silence");
+    if (request_cycle(missing, first_cycle) < 0)
+      report_error($sformatf("L2: %0d of module 1, lost after the module was silent for %0d numbers, not requested",
+                             missing, silence));
+    run_ns(100.0);
+  endtask
+
+  // lane 0 and expected-number rules of the protocol model
+  task automatic test_link_rules();
+    bring_up(12'd2500, 20.0, 20.0, 20.0, 0);
+
+    for (int m = 0; m < 4; m++) begin
+      /*verilator unroll_disable*/
+      retransmission_behind_loss(m);
+    end
+    for (int m = 0; m < 4; m++)
+      allow_requests(m, 200.0);
+    expect_range(CNT_GAPS, 4, 8);
+    expect_range(CNT_DROPPED, 0, 8);
+    expect_range(CNT_RETX, 8, 24);
+    checkpoint("retransmission failed on lane 0 behind a loss");
+
+    lane0_failure_beyond_guard();
+    expect_range(CNT_RETX, 64, 160);
+    expect_range(CNT_GAPS, 2, 3);
+    expect_range(CNT_DROPPED, 0, 4);
+    checkpoint("lane 0 failure with the expected number beyond the guard");
+
+    lane0_failure_after_enable();
+    expect_range(CNT_REALIGN + 1, 0, 2);
+    expect_range(CNT_DROPPED, 0, 4);
+    expect_range(CNT_GAPS, 1, 1);
+    expect_requests(1, 2);
+    checkpoint("lane 0 failure after a re-enable");
+
+    lane0_failure_after_core_reset();
+    expect_range(CNT_CRC, 0, 2);
+    expect_range(CNT_DROPPED, 0, 12);
+    expect_range(CNT_GAPS, 0, 2);
+    expect_range(CNT_RETX, 1, 6);
+    checkpoint("lane 0 failure after a core reset");
+
+    silent_module();
+    allow_requests(1, 200.0);
+    expect_range(CNT_DROPPED, 0, 20);
+    expect_range(CNT_GAPS, 0, 4);
+    expect_range(CNT_RETX, 0, 160);
+    checkpoint("module silent for 2,400 numbers");
+  endtask
+
   initial begin : main
     model_reset();
     bench_reset();
@@ -2211,6 +2455,7 @@ module salmon_gbx_tb;
       "axil": test_axil();
       "header": test_header();
       "counters": test_counters();
+      "link_rules": test_link_rules();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -113,11 +113,7 @@ module salmon_phy_model (
   function automatic void start_record(seq_t s);
     seq_t far;
     far = s + 12'd2048;
-    lost[far] = 0;
-    ignore_request[far] = 0;
-    ignore_first[far] = 0;
-    skip_new[far] = 0;
-    marker_lane[far] = -1;
+    clear_sender_record(far);
     attempts[s] = 0;
     note_first_send(s);
     if (marker_lane[s] >= 0)

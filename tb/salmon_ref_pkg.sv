@@ -305,18 +305,20 @@ package salmon_ref_pkg;
     return has_override[s] ? override_block[s] : golden[s];
   endfunction
 
+  function automatic void clear_record(seq_t s);
+    sent[s] = 0;
+    release_cycle[s] = -1;
+    release_erasure[s] = 0;
+    may_request[s] = 0;
+    timer_release[s] = 0;
+    planned[s] = 0;
+    has_override[s] = 0;
+    clean_copies[s] = 0;
+  endfunction
+
   // first transmission of a number starts its record, and clears the one 2048 ahead
   function automatic void note_first_send(seq_t s);
-    seq_t far;
-    far = s + 12'd2048;
-    sent[far] = 0;
-    release_cycle[far] = -1;
-    release_erasure[far] = 0;
-    may_request[far] = 0;
-    timer_release[far] = 0;
-    planned[far] = 0;
-    has_override[far] = 0;
-    clean_copies[far] = 0;
+    clear_record(s + 12'd2048);
     sent[s] = 1;
     outcome[s] = planned[s] ? planned_outcome[s] : module_outcome[s[1:0]];
     planned[s] = 0;
@@ -329,6 +331,15 @@ package salmon_ref_pkg;
   function automatic void plan(seq_t s, expect_t e);
     planned[s] = 1;
     planned_outcome[s] = e;
+  endfunction
+
+  // Numbers skipped while a module was silent with its lanes enabled. The expected number follows the head
+  // over them, so the module's next flit may request them as a gap, although they were never sent.
+  function automatic void note_silent(seq_t first, int count);
+    for (int k = 0; k < count; k++) begin
+      clear_record(first + 12'(4 * k));
+      may_request[first + 12'(4 * k)] = 1;
+    end
   endfunction
 
   function automatic void note_override(seq_t s, block_t b);

@@ -174,6 +174,15 @@ package salmon_tb_pkg;
     clear_counts();
   endfunction
 
+  // sender flags of a number, cleared when the number 2048 below it is first sent
+  function automatic void clear_sender_record(seq_t s);
+    lost[s] = 0;
+    ignore_request[s] = 0;
+    ignore_first[s] = 0;
+    skip_new[s] = 0;
+    marker_lane[s] = -1;
+  endfunction
+
   function automatic void add_damage(seq_t s, int attempt, int lane, int word, logic [31:0] mask);
     damage_t d;
     d.seq = s;

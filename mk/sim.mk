@@ -12,7 +12,9 @@ SIM_TB = tb/salmon_ref_pkg.sv tb/salmon_tb_pkg.sv tb/salmon_phy_model.sv \
 SIM_BIN = $(SIM_DIR)/obj/Vsalmon_gbx_tb
 
 # plusargs of each run, +period_ns is appended last
-sim_args = +test=$(1)
+# resets starts from random register and SRAM contents, which Verilator otherwise sets to zero
+SIM_SEED ?= 1
+sim_args = +test=$(1) $$(case $(1) in (resets) echo +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED);; esac)
 
 .PHONY: sim sim-build sim-run
 

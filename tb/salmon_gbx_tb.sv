@@ -1526,8 +1526,11 @@ module salmon_gbx_tb;
     bit ok;
     int k;
     int m;
+    int count;
+    int values [COUNTERS];
     real offset;
     seq_t s;
+    seq_t candidate;
     bring_up(12'd200, 8.0, 8.0, 12.0, 1);
     run_ns(100.0);
 
@@ -1601,23 +1604,28 @@ module salmon_gbx_tb;
     checkpoint("core reset sweep");
 
     // PHY resets at every phase of a flit, one module at a time
+    // Successive resets of one module lie 801.25 ns apart, so each module meets them at four words of its
+    // flit and four rxclk phases, and the core_clk phase moves by 0.36 ns each time.
     set_all_modules(EXPECT_EITHER, 0, 1, 0);
     offset = $realtime;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       /*verilator unroll_disable*/
       m = i % 4;
-      #(offset + 201.0 * real'(i + 1) - $realtime);
+      #(offset + 200.3125 * real'(i + 1) - $realtime);
       phy_rst_n[m] = 1'b0;
       set_module(m, EXPECT_ERASURE, 0, 1, 0);
+      #8.0;
+      phy_rst_n[m] = 1'b1;
       fork
         automatic int mm = m;
         begin
-          #8.0;
-          phy_rst_n[mm] = 1'b1;
           #120.0;
           set_module(mm, EXPECT_EITHER, 0, 1, 0);
         end
       join_none
+      reg_read(REG_STATUS, data);
+      if (data[m] || data[4 + m])
+        report_error($sformatf("STATUS %h in the first read after the PHY reset of module %0d", data, m));
     end
     run_ns(200.0);
     wait_status(32'h0FF, 32'h0FF, 1500.0, "recovery from PHY resets");
@@ -1625,26 +1633,28 @@ module salmon_gbx_tb;
     set_all_modules(EXPECT_DATA, 1, 0, 0);
     run_ns(300.0);
     expect_requests(0, 0);
-    expect_range(CNT_DROPPED, 0, 16);
+    expect_range(CNT_DROPPED, 0, 32);
     for (int n = 0; n < 4; n++)
-      expect_range(CNT_REALIGN + n, 0, 4);
+      expect_range(CNT_REALIGN + n, 0, 8);
     checkpoint("PHY reset sweep");
 
     // cfg reset at every cycle of a lane enable write and of a counter read
+    // The access starts one cfg_clk edge after P0 and completes its handshake at the next, and the reset is
+    // asserted from P0 on, so the first two cases reach the slave before the handshake.
     set_all_modules(EXPECT_EITHER, 0, 1, 0);
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 14; i++) begin
       /*verilator unroll_disable*/
-      k = i % 5;
+      k = i % 7;
+      @(posedge cfg_clk);
       fork
         begin
-          if (i < 5)
+          if (i < 7)
             u_axil.write(REG_LANE_ENABLE, ~(32'h1 << (16 * (i % 2) + i)), 4'hF, 0, 0, ok);
           else
             u_axil.read(REG_ERASURES, 0, data, ok);
         end
         begin
-          @(posedge cfg_clk);
-          repeat (k + 1)
+          repeat (k)
             @(posedge cfg_clk);
           #0.3;
           cfg_rst_n = 1'b0;
@@ -1664,6 +1674,90 @@ module salmon_gbx_tb;
     for (int n = 0; n < 4; n++)
       expect_range(CNT_REALIGN + n, 0, 4);
     checkpoint("cfg reset sweep");
+
+    // cfg reset at every cycle of a COUNTER_CLEAR write
+    // The write presents AW and W after edge Q3 and completes at Q4. A reset asserted after Q0 has acted
+    // by Q3, so the clear is not accepted, one asserted after Q4 comes too late to stop it, and in between
+    // either outcome is allowed.
+    for (int i = 0; i < 9; i++) begin
+      /*verilator unroll_disable*/
+      add_damage(ahead(1, 2), 0, 4, 1, 32'h0000_0100);
+      run_ns(80.0);
+      reg_read(REG_CRC_ERRORS + 8'd4, data);
+      count = int'(data);
+      @(posedge cfg_clk);
+      fork
+        begin
+          repeat (2)
+            @(posedge cfg_clk);
+          u_axil.write(REG_COUNTER_CLEAR, 32'h1 << (CNT_CRC + 1), 4'hF, 0, 0, ok);
+        end
+        begin
+          repeat (i)
+            @(posedge cfg_clk);
+          #0.3;
+          cfg_rst_n = 1'b0;
+          #12.0;
+          cfg_rst_n = 1'b1;
+        end
+      join
+      reg_read(REG_CRC_ERRORS + 8'd4, data);
+      $display("%0.3f ns: cfg reset after Q%0d in a clear of CRC_ERRORS_1 at %0d: reads %0d", $realtime, i, count, data);
+      if ((i == 0 && data != 32'(count)) || (i >= 4 && data != 32'd0) || (data != 32'd0 && data != 32'(count)))
+        report_error($sformatf("CRC_ERRORS_1 reads %0d after a cfg reset from Q%0d in a clear at %0d", data, i, count));
+    end
+
+    // a write in the first cycle after a cfg reset, then the counter counts again
+    cfg_rst_n = 1'b0;
+    #12.0;
+    cfg_rst_n = 1'b1;
+    reg_write(REG_COUNTER_CLEAR, 32'h1 << (CNT_CRC + 1));
+    expect_reg(REG_CRC_ERRORS + 8'd4, 32'd0, "CRC_ERRORS_1 cleared in the first write after cfg reset");
+    add_damage(ahead(1, 2), 0, 4, 1, 32'h0000_0100);
+    run_ns(80.0);
+    expect_reg(REG_CRC_ERRORS + 8'd4, 32'd1, "CRC_ERRORS_1 after a clear and one error");
+    drain();
+    read_counters(values);
+    for (int n = 0; n < COUNTERS; n++)
+      base_counter[n] = values[n];
+    take_bench_base();
+    resume();
+    run_ns(100.0);
+    expect_requests(0, 0);
+    checkpoint("cfg reset in a clear");
+
+    // core reset alone from a disturbed state
+    // The head waits on a lost number with flits held, a request is pending and a jump candidate is kept.
+    // The sender ignores both requests, so that no old copy can set the head after the reset.
+    set_all_modules(EXPECT_EITHER, 0, 0, 0);
+    s = ahead(2, 3);
+    lost[s] = 1;
+    ignore_request[s] = 1;
+    add_damage(s + 12'd9, 0, 5, 2, 32'h0000_0200);
+    ignore_request[s + 12'd9] = 1;
+    candidate = furthest_next() + 12'd1000;
+    send_stray(candidate);
+    run_ns(real'($urandom % 60) + 20.0);
+    chk_resync = 1;
+    core_rst_n = 1'b0;
+    #4.0;
+    set_all_modules(EXPECT_EITHER, 0, 1, 0);
+    #4.0;
+    core_rst_n = 1'b1;
+    note_core_release();
+    run_ns(12.0);
+    set_all_modules(EXPECT_DATA, 1, 1, 0);
+    wait_status(32'h100, 32'h100, 200.0, "head set after core reset from a disturbed state");
+
+    // the old candidate is forgotten, so a flit 16 from it starts a new one
+    send_stray(candidate + 12'd16);
+    expect_reg(REG_STATUS, 32'h1FF, "flit 16 from a jump candidate kept before core reset");
+    settle_resync();
+    set_all_modules(EXPECT_DATA, 1, 0, 0);
+    expect_requests(0, 0);
+    expect_range(CNT_JUMPS, 0, 0);
+    expect_range(CNT_DROPPED, 1, 12);
+    checkpoint("core reset from a disturbed state");
 
     // every reset at once from a disturbed state
     add_damage(ahead(1, 2), 0, 3, 1, 32'h10);

@@ -36,7 +36,7 @@ Counters are read at checkpoints on a drained link, where each change must equal
 Runs
 ----
 
-The wall times are from one ``make sim`` on the shared build machine and vary with its load. All eleven runs take about 12 s together.
+The wall times are from one ``make sim`` on the shared build machine and vary with its load. All twelve runs take about 14 s together. ``make sim`` starts resets from random register and SRAM contents (``+verilator+rand+reset+2``, seed ``SIM_SEED``, 1 by default), while the sign-off command starts every RTL run from zeros and runs the netlists from three random starts and from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -48,11 +48,11 @@ The wall times are from one ``make sim`` on the shared build machine and vary wi
      - Checks
    * - workload
      - 5 us
-     - 0.3 s
+     - 0.4 s
      - Every link at full rate with the four rxclks in phase for 4,000 core cycles. Prints FIGURE blocks_per_kcycle (861, at least 814 needed), and no erasure after start-up
    * - latency
      - 2 us
-     - 0.1 s
+     - 0.2 s
      - 40 single flits on an idle link. Prints FIGURE latency_cycles (12), with 11 to 12 core cycles expected in RTL and at most 18 allowed
    * - skew
      - 6 us
@@ -64,23 +64,23 @@ The wall times are from one ``make sim`` on the shared build machine and vary wi
      - CRC errors on lane 0 and on other lanes, damaged retransmissions, lost flits, gaps and timeouts, back-to-back errors, a 20 ns burst that needs 20 requests, oldest first. A lane 0 failure on every module that finds an older loss three rows past the head. Every entry of the group after a waiting head requested within 60 cycles. A lane 0 failure with the expected number not yet sent, and with the expected number beyond the guard. Words with rx_valid low on every module, a flit on the wrong module, and core_clk held until the elastic buffers overflow
    * - rxstop
      - 10 us
-     - 0.6 s
+     - 0.8 s
      - Module 2's rxclk stopped in mid-traffic (three quarters delivered, one quarter erased), then every PHY reset held for 1 us. A single flit held 240 or more past a missing head releases it at once, with the flit in each bank and at exactly 240, while one at 239 leaves the head to its timer. An older flit of the same bank arriving during a guard release does not end it. A guard flit with lane 3 failed is requested and then written in the guard
    * - race
      - 17 us
-     - 1.1 s
+     - 1.4 s
      - A retransmission swept over the cycles around its own timeout, and a flit 256 ahead against the read of its row. core_clk held for 4 to 6.75 ns sixteen times, with no drop and no request. A jump confirmed while the head has waited about 200 cycles, with the flit that sets the new head swept over the cycles after the confirmation, so that the new head starts a turn of its own
    * - enable
      - 22 us
-     - 1.9 s
+     - 1.5 s
      - A module disabled for 10 us and re-enabled with a CRC error during recovery, phy0_rst_n alone in mid-traffic, every module disabled for 5 us, and each lane alone disabled on every module
    * - resets
-     - 8 us
-     - 0.8 s
-     - Each reset alone in mid-traffic with an access in the first cycle after it, a core reset at every phase of a flit, PHY resets at every phase, a cfg reset in every cycle of a write and of a read, and all resets at once from a disturbed state, each at its minimum length. After a core reset, lane 0 failures and a good flit from far behind the head leave module 0's expected number unloaded, so that no request follows
+     - 12 us
+     - 1.2 s
+     - Every reset at its minimum length. Start-up from a random state with all resets together. Each reset alone in mid-traffic with an access in the first cycle after it (a counter read after a core reset, a STATUS read after each PHY reset, which must show the module unaligned and disabled, and a read and a write after a cfg reset). A core reset at every phase of a flit, and one alone while the head waits with flits held, a request is pending and a jump candidate is kept, after which a flit 16 from that candidate must not confirm a jump. Sixteen PHY resets, four on each module at four words of its flit and four rxclk phases. A cfg reset from the cycle before a write or read starts to four cycles after its handshake, and in every cycle of a COUNTER_CLEAR write, where the count must stay when the reset acts before the handshake and be cleared when it follows the handshake. All resets at once from a disturbed state. After a core reset, lane 0 failures and a good flit from far behind the head leave module 0's expected number unloaded, so that no gap follows
    * - axil
      - 6 us
-     - 0.5 s
+     - 0.6 s
      - Reset values, read-only and unmapped writes, wstrb, AW before W and W before AW, a read and a write accepted together, every counter moved by link events and cleared bit by bit. scan_mode with the functional clocks stopped gives scan_clk to the slave, the counters and each partition
    * - header
      - 10 us
@@ -88,8 +88,12 @@ The wall times are from one ``make sim`` on the shared build machine and vary wi
      - Marker patterns in data beside a marker (C2), three marker words before every marker slot on one lane of each module, header bit errors (C1), a header type error, stray flits, and a sender jump. Jump candidates 17 apart never confirm, while 16 above and 16 below do. Reserved and idle headers on flits that carry a number and samples. A lane disabled in the middle of a flit with only idle flits after the realignment, which must deliver nothing and leave the head unsynchronized
    * - counters
      - 73 us
-     - 4.7 s
+     - 4.8 s
      - COUNTER_CLEAR of RETX_REQUESTS in the middle of bursts of requests, where a request in the cycle that ends at the clearing edge is lost and one in the next cycle is counted. DROPPED driven past 65,535 by flits far behind the head, read as 0xFFFF and held there, then cleared
+   * - link_rules
+     - 9 us
+     - 0.9 s
+     - Rules L4, O1 and L2 of the protocol model, which the RTL does not build yet (see Known misses). On each module a retransmission fails on lane 0 while an older number of the module is lost for good, and must be requested again and delivered. A lane 0 failure with the expected number beyond the guard must request every missing number of the module up to the guard. A lane 0 failure before the module's first trusted flit, after a re-enable and after a core reset, must request the module's oldest missing number. Module 1's rxclk stops for 2.4 us with status_aligned high, and a flit that the module loses after it restarts must be requested
 
 Model counterexamples
 ---------------------
@@ -107,14 +111,14 @@ Each counterexample of the protocol model is a bench case at full size where the
      - rxstop. A flit 245 past a missing head with lane 3 failed. Its own number is requested, and the retransmission is written in the guard and releases the head at once
      - Bench case
    * - L2
-     - None. The RTL leaves the expected number in place while the head releases the module's numbers
-     - Not built in the RTL, no bench case
+     - link_rules. Module 1 sends idle flits and its rxclk then stops for 2.4 us with status_aligned high, while the head erases its numbers. After the restart a flit of module 1 about 2,900 numbers past its last expected number is lost, and it must be requested and delivered
+     - Bench case, fails on the RTL as built
    * - L3
      - errors. A retransmission fails on lane 0 while its module's expected number has not been sent. The expected number is requested and the sender ignores the request. The sender never answers a request for a number it has not sent, in every run
      - Bench case
    * - L4
-     - None. A lane 0 failure requests only the oldest missing number and the expected number. The part that is built, the search for the oldest missing number over later rows, is the errors case on every module
-     - Not built in the RTL, no bench case
+     - link_rules. On each module number x is lost and its requests are ignored, x + 4 fails on lane 3 and its retransmission on lane 0, and x + 4 must be requested again and delivered. With the expected number beyond the guard, all 64 numbers of module 2 at d from 0 to 255 must be requested. The search for the oldest missing number over later rows is the errors case on every module
+     - Bench case, fails on the RTL as built
    * - L5
      - resets. After a core reset a good flit of module 0 arrives from far behind the head while its other flits fail on lane 0. Neither loads the expected number, so module 0's next good flit raises no gap and no request
      - Bench case
@@ -125,7 +129,29 @@ Each counterexample of the protocol model is a bench case at full size where the
      - race. A retransmission timed to the cycle its number is erased, and a flit 255 past the head while its row is read
      - Bench case
 
-The RTL also requests nothing on a lane 0 failure while the module's expected number is unloaded (O1 in the design review), and the L5 case checks that behaviour as specified.
+The rule that a lane 0 failure with the module's expected number unloaded requests the module's oldest missing number in the window (O1 in the design review) has two cases in link_rules. After a re-enable on a quiet link, module 1's lane 0 failure must request its number at the head and nothing else. After a core reset, module 0's flit x fails while the head is unsynchronized, module 3's flit x + 3 sets the head to x, and module 0's lane 0 failure at x + 4 must then request x, which must be delivered. The L5 case in resets lets module 0's lane 0 failures request its oldest missing number, which the sender never answers there, and still requires that no gap follows. The errors case with the expected number beyond the guard likewise accepts requests for the other missing numbers of module 2 up to the guard, so that both runs pass before and after the rules are built.
+
+Known misses
+------------
+
+Run link_rules fails on the RTL as built, because rules L2, L4 and O1 are not built in it. The interface specification (Expected numbers and gaps, and Retransmit requests) still describes that RTL, and the run follows the rules of the protocol model (Counterexamples and rule changes) instead. The sign-off command's bench check fails on this run, which stands in the pending list, and its mutants check needs every run to pass with no mutant, so it gives no count until the rules are built. The failures with seed 1 are listed below, and every other check of the run passes. Seeds 2 to 4 fail in the same places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Failure lines
+   * - L4, modules 0 to 3
+     - ``L4: 2684 not requested again after its retransmission failed on lane 0, with 2680 of module 0 missing``, and ``number 2684 erased, expected data``. Likewise 3013, 3342 and 3675 on modules 1 to 3
+   * - L4, beyond the guard
+     - ``L4: lane 0 failure with the expected number beyond the guard left 63 of 64 missing numbers of module 2 unrequested, the first 3998``
+   * - O1, after a re-enable
+     - ``O1: lane 0 failure of module 1 after a re-enable did not request 469, the oldest missing number of the module``
+   * - O1, after a core reset
+     - ``O1: lane 0 failure of module 0 after a core reset did not request 644, the oldest missing number of the module``, ``number 644 erased, expected data``, and RETX_REQUESTS unchanged at the checkpoint (``counter 12 moved by 0, expected 1 to 6``)
+   * - L2
+     - ``L2: 3881 of module 1, lost after the module was silent for 2916 numbers, not requested``, and ``number 3881 erased, expected data``
 
 Mutation testing
 ----------------
@@ -142,10 +168,10 @@ Mutation testing
    * - Default draw, ten runs before the cases above
      - 23 of 30
      - 16 of 20
-   * - Default draw, eleven runs as listed above
+   * - Default draw, the eleven runs before link_rules
      - 29 of 30
      - 20 of 20
-   * - Seed 2, eleven runs as listed above
+   * - Seed 2, the eleven runs before link_rules
      - 27 of 30
      - 18 of 20
 
@@ -181,6 +207,8 @@ Not covered
 -----------
 
 The bench runs on the RTL only here. Gate-level runs, the scan shift through the chains and the four-state reset simulation are separate checks. The saturation of counters other than DROPPED is not reached, and the reasons given for the seed 2 survivors rest on reading the RTL, not on a proof. rxclk runs at 1.000 GHz in every run, so a PHY clock faster than the specified rate is not exercised, and the elastic buffers overflow only while core_clk is held. scan_mode is exercised only with scan_en low.
+
+No reset is swept over the transfer of an event_realign or event_overflow toggle into core_clk, so the rule that a reset gives no pulse of its own is checked only through REALIGN ranges after the PHY resets. Pairs of resets are applied only as all three together. The start from a random state is part of ``make sim`` alone, because the sign-off command sets its own initial values for its gate-level runs.
 
 RTL freeze
 ----------

@@ -2277,8 +2277,7 @@ module salmon_gbx_tb;
     checkpoint("after saturation");
   endtask
 
-  // L4 on a running link: a retransmission that fails on lane 0 while an older number of its module is missing
-  // for good must be requested again, or it is erased.
+  // retransmission failed on lane 0 behind a lost number (L4)
   task automatic retransmission_behind_loss(int m);
     seq_t older;
     seq_t retried;
@@ -2306,7 +2305,7 @@ module salmon_gbx_tb;
     run_ns(60.0);
   endtask
 
-  // L4 with the expected number beyond the guard: every missing number of the module at d from 0 to 255
+  // lane 0 failure with the expected number beyond the guard (L4)
   task automatic lane0_failure_beyond_guard();
     seq_t h;
     seq_t first;
@@ -2344,7 +2343,7 @@ module salmon_gbx_tb;
     run_ns(100.0);
   endtask
 
-  // O1 after a core reset: head set by module 3, then module 0 fails on lane 0 before its first trusted flit
+  // lane 0 failure after a core reset (O1)
   task automatic lane0_failure_after_core_reset();
     seq_t x;
     longint first_cycle;
@@ -2389,7 +2388,7 @@ module salmon_gbx_tb;
     run_ns(300.0);
   endtask
 
-  // O1 after a re-enable: the oldest missing number at the head of a quiet link is requested
+  // lane 0 failure after a re-enable (O1)
   task automatic lane0_failure_after_enable();
     seq_t h;
     seq_t oldest;
@@ -2422,7 +2421,7 @@ module salmon_gbx_tb;
     run_ns(100.0);
   endtask
 
-  // L2: module 1 silent for more than 2,047 numbers with its rxclk stopped and status_aligned high
+  // module silent for more than 2,047 numbers (L2)
   task automatic silent_module();
     seq_t stop;
     seq_t restart;

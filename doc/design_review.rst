@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. The first round found R1 to R14 and the plan was corrected for all of them but R7. A second round on the corrected plan found C1 to C6, which are fixed in the specification. The Murphi models then found L1 to L5, P1 and P2. Each finding names the bench run, Murphi model or flow run that covers it. The bench runs are workload, latency, skew, errors, rxstop, race, enable, resets, axil, header and counters. All pass on the RTL as built except errors and resets, each of which fails at one case that checks the lane 0 requests from before L4 and O1 were built (verification reference, Misses). The statuses below that cite these two runs refer to their other cases.
+The plan was reviewed against the statement of work before design work began, by working concrete cases through it and recomputing its budgets. The first round found R1 to R14 and the plan was corrected for all of them but R7. A second round on the corrected plan found C1 to C6, which are fixed in the specification. The Murphi models then found L1 to L5, P1 and P2. Each finding names the bench run, Murphi model or flow run that covers it. The bench runs are workload, latency, skew, errors, rxstop, race, enable, resets, axil, header, counters and link_rules, and all twelve pass on the RTL as built.
 
 First review
 ------------
@@ -81,7 +81,7 @@ First review
      - minor
      - A lane 0 failure also requests the module's oldest missing number in the window, and with L4 every missing number of the module up to its expected number.
      - bench run errors
-     - Built, with L4. The L4 bench case is to be added in run errors
+     - Built, with L4. Bench run link_rules passes
    * - R12
      - Counters clocked on cfg_clk miss single-cycle core_clk events.
      - minor
@@ -154,7 +154,7 @@ Second review
 Model findings and open items
 -----------------------------
 
-The Murphi counterexamples are described in the protocol model. The traces of the rules that the RTL implements are bench cases at full size, listed in the verification reference. L2, L4 and O1 are built in the RTL, and their bench cases are still to be added.
+The Murphi counterexamples are described in the protocol model. The traces of the rules that the RTL implements are bench cases at full size, listed in the verification reference. L2, L4 and O1 are built in the RTL, and their traces are cases of bench run link_rules.
 
 .. list-table::
    :header-rows: 1
@@ -170,16 +170,16 @@ The Murphi counterexamples are described in the protocol model. The traces of th
      - Built. Trace is a bench case in run rxstop
    * - L2
      - When the head releases a module's expected number, the expected number moves on to the module's next number, so a module enabled with no flits for more than 2,047 numbers keeps its gap requests. Built, as in the model.
-     - Murphi model link.m
-     - Built. Bench case to be added in run rxstop
+     - Murphi model link.m, bench run link_rules
+     - Built. Trace is a bench case in run link_rules
    * - L3
      - The PHY ignores requests for numbers it has not sent or no longer holds. A requirement on the PHY (integration notes), kept by the bench's sender model.
      - Murphi model link.m, bench run errors
      - Built in the bench's sender. Trace is a bench case in run errors
    * - L4
      - A lane 0 failure requests every missing number of the module from the head up to its expected number, so a retransmission that fails on lane 0 while an older number of its module is missing for good is requested again. Built, as in the model.
-     - Murphi model link.m
-     - Built. Bench case to be added in run errors
+     - Murphi model link.m, bench run link_rules
+     - Built. Trace is a bench case in run link_rules
    * - L5
      - Only window and guard flits move or load an expected number, behind-class flits never. Built.
      - Murphi model link.m, bench run resets
@@ -194,8 +194,8 @@ The Murphi counterexamples are described in the protocol model. The traces of th
      - Built
    * - O1
      - A lane 0 failure while the module's expected number is unloaded (after reset, a head setting or a re-enable, before the module's first trusted flit) requests the oldest missing number of the module at d from 0 to 239. Built, as in the message model.
-     - Murphi model link.m
-     - Built. Bench case to be added in run resets
+     - Murphi model link.m, bench run link_rules
+     - Built. Bench cases in run link_rules (after a re-enable and after a core reset)
    * - O2
      - The tracker did not drop a flit whose number belongs to another module (s[1:0] differs from m). It was stored in its module's bank at row s[7:2] and released in place of that row's number.
      - bench run errors (flit on the wrong module)

@@ -879,14 +879,16 @@ module salmon_gbx_tb;
     request_at = request_cycle(first, first_cycle);
     if (request_at < 0)
       report_error($sformatf("lane 0 failure with the expected number beyond the guard: %0d not requested", first));
+
+    // the other missing numbers of module 2 up to the guard may follow (rule L4, run link_rules)
     foreach (request_log[i])
-      if (request_log[i].cycle >= first_cycle && request_log[i].seq != first)
+      if (request_log[i].cycle >= first_cycle && (request_log[i].seq[1:0] != 2'd2 || seq_distance(first, request_log[i].seq) > 252))
         report_error($sformatf("lane 0 failure with the expected number beyond the guard: %0d requested",
                                request_log[i].seq));
     resume();
     wait_released(s + 12'd8, 1500.0, "flit after the expected number beyond the guard");
     run_ns(100.0);
-    expect_requests(60, 80);
+    expect_requests(60, 150);
     expect_range(CNT_GAPS, 2, 3);
     expect_range(CNT_DROPPED, 0, 4);
     checkpoint("expected number beyond the guard");
@@ -1524,8 +1526,11 @@ module salmon_gbx_tb;
     bit ok;
     int k;
     int m;
+    int count;
+    int values [COUNTERS];
     real offset;
     seq_t s;
+    seq_t candidate;
     bring_up(12'd200, 8.0, 8.0, 12.0, 1);
     run_ns(100.0);
 
@@ -1551,11 +1556,15 @@ module salmon_gbx_tb;
 
     // flit from behind while unloaded
     // Neither a lane 0 failure nor a flit from behind loads the expected number, so no gap follows.
+    // A lane 0 failure may request module 0's oldest missing number (rule O1), which is never answered here.
     set_all_modules(EXPECT_EITHER, 0, 1, 0);
+    module_disabled[0] = 0;
     chk_resync = 1;
     s = phy_next_seq[0];
-    for (int i = 0; i < 28; i++)
+    for (int i = 0; i < 28; i++) begin
       add_damage(s + 12'(4 * i), 0, 0, 2, 32'h0000_0100);
+      ignore_request[s + 12'(4 * i)] = 1;
+    end
     core_reset_pulse(8.0);
     run_ns(12.0);
     set_module(1, EXPECT_DATA, 1, 1, 0);
@@ -1573,7 +1582,7 @@ module salmon_gbx_tb;
     set_module(0, EXPECT_DATA, 1, 1, 0);
     settle_resync();
     set_all_modules(EXPECT_DATA, 1, 0, 0);
-    expect_requests(0, 0);
+    expect_requests(0, 28);
     expect_range(CNT_GAPS, 0, 0);
     expect_range(CNT_CRC, 10, 28);
     expect_range(CNT_DROPPED, 1, 12);
@@ -1595,23 +1604,28 @@ module salmon_gbx_tb;
     checkpoint("core reset sweep");
 
     // PHY resets at every phase of a flit, one module at a time
+    // Successive resets of one module lie 801.25 ns apart, so each module meets them at four words of its
+    // flit and four rxclk phases, and the core_clk phase moves by 0.36 ns each time.
     set_all_modules(EXPECT_EITHER, 0, 1, 0);
     offset = $realtime;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       /*verilator unroll_disable*/
       m = i % 4;
-      #(offset + 201.0 * real'(i + 1) - $realtime);
+      #(offset + 200.3125 * real'(i + 1) - $realtime);
       phy_rst_n[m] = 1'b0;
       set_module(m, EXPECT_ERASURE, 0, 1, 0);
+      #8.0;
+      phy_rst_n[m] = 1'b1;
       fork
         automatic int mm = m;
         begin
-          #8.0;
-          phy_rst_n[mm] = 1'b1;
           #120.0;
           set_module(mm, EXPECT_EITHER, 0, 1, 0);
         end
       join_none
+      reg_read(REG_STATUS, data);
+      if (data[m] || data[4 + m])
+        report_error($sformatf("STATUS %h in the first read after the PHY reset of module %0d", data, m));
     end
     run_ns(200.0);
     wait_status(32'h0FF, 32'h0FF, 1500.0, "recovery from PHY resets");
@@ -1619,26 +1633,28 @@ module salmon_gbx_tb;
     set_all_modules(EXPECT_DATA, 1, 0, 0);
     run_ns(300.0);
     expect_requests(0, 0);
-    expect_range(CNT_DROPPED, 0, 16);
+    expect_range(CNT_DROPPED, 0, 32);
     for (int n = 0; n < 4; n++)
-      expect_range(CNT_REALIGN + n, 0, 4);
+      expect_range(CNT_REALIGN + n, 0, 8);
     checkpoint("PHY reset sweep");
 
     // cfg reset at every cycle of a lane enable write and of a counter read
+    // The access starts one cfg_clk edge after P0 and completes its handshake at the next, and the reset is
+    // asserted from P0 on, so the first two cases reach the slave before the handshake.
     set_all_modules(EXPECT_EITHER, 0, 1, 0);
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 14; i++) begin
       /*verilator unroll_disable*/
-      k = i % 5;
+      k = i % 7;
+      @(posedge cfg_clk);
       fork
         begin
-          if (i < 5)
+          if (i < 7)
             u_axil.write(REG_LANE_ENABLE, ~(32'h1 << (16 * (i % 2) + i)), 4'hF, 0, 0, ok);
           else
             u_axil.read(REG_ERASURES, 0, data, ok);
         end
         begin
-          @(posedge cfg_clk);
-          repeat (k + 1)
+          repeat (k)
             @(posedge cfg_clk);
           #0.3;
           cfg_rst_n = 1'b0;
@@ -1658,6 +1674,90 @@ module salmon_gbx_tb;
     for (int n = 0; n < 4; n++)
       expect_range(CNT_REALIGN + n, 0, 4);
     checkpoint("cfg reset sweep");
+
+    // cfg reset at every cycle of a COUNTER_CLEAR write
+    // The write presents AW and W after edge Q3 and completes at Q4. A reset asserted after Q0 has acted
+    // by Q3, so the clear is not accepted, one asserted after Q4 comes too late to stop it, and in between
+    // either outcome is allowed.
+    for (int i = 0; i < 9; i++) begin
+      /*verilator unroll_disable*/
+      add_damage(ahead(1, 2), 0, 4, 1, 32'h0000_0100);
+      run_ns(80.0);
+      reg_read(REG_CRC_ERRORS + 8'd4, data);
+      count = int'(data);
+      @(posedge cfg_clk);
+      fork
+        begin
+          repeat (2)
+            @(posedge cfg_clk);
+          u_axil.write(REG_COUNTER_CLEAR, 32'h1 << (CNT_CRC + 1), 4'hF, 0, 0, ok);
+        end
+        begin
+          repeat (i)
+            @(posedge cfg_clk);
+          #0.3;
+          cfg_rst_n = 1'b0;
+          #12.0;
+          cfg_rst_n = 1'b1;
+        end
+      join
+      reg_read(REG_CRC_ERRORS + 8'd4, data);
+      $display("%0.3f ns: cfg reset after Q%0d in a clear of CRC_ERRORS_1 at %0d: reads %0d", $realtime, i, count, data);
+      if ((i == 0 && data != 32'(count)) || (i >= 4 && data != 32'd0) || (data != 32'd0 && data != 32'(count)))
+        report_error($sformatf("CRC_ERRORS_1 reads %0d after a cfg reset from Q%0d in a clear at %0d", data, i, count));
+    end
+
+    // a write in the first cycle after a cfg reset, then the counter counts again
+    cfg_rst_n = 1'b0;
+    #12.0;
+    cfg_rst_n = 1'b1;
+    reg_write(REG_COUNTER_CLEAR, 32'h1 << (CNT_CRC + 1));
+    expect_reg(REG_CRC_ERRORS + 8'd4, 32'd0, "CRC_ERRORS_1 cleared in the first write after cfg reset");
+    add_damage(ahead(1, 2), 0, 4, 1, 32'h0000_0100);
+    run_ns(80.0);
+    expect_reg(REG_CRC_ERRORS + 8'd4, 32'd1, "CRC_ERRORS_1 after a clear and one error");
+    drain();
+    read_counters(values);
+    for (int n = 0; n < COUNTERS; n++)
+      base_counter[n] = values[n];
+    take_bench_base();
+    resume();
+    run_ns(100.0);
+    expect_requests(0, 0);
+    checkpoint("cfg reset in a clear");
+
+    // core reset alone from a disturbed state
+    // The head waits on a lost number with flits held, a request is pending and a jump candidate is kept.
+    // The sender ignores both requests, so that no old copy can set the head after the reset.
+    set_all_modules(EXPECT_EITHER, 0, 0, 0);
+    s = ahead(2, 3);
+    lost[s] = 1;
+    ignore_request[s] = 1;
+    add_damage(s + 12'd9, 0, 5, 2, 32'h0000_0200);
+    ignore_request[s + 12'd9] = 1;
+    candidate = furthest_next() + 12'd1000;
+    send_stray(candidate);
+    run_ns(real'($urandom % 60) + 20.0);
+    chk_resync = 1;
+    core_rst_n = 1'b0;
+    #4.0;
+    set_all_modules(EXPECT_EITHER, 0, 1, 0);
+    #4.0;
+    core_rst_n = 1'b1;
+    note_core_release();
+    run_ns(12.0);
+    set_all_modules(EXPECT_DATA, 1, 1, 0);
+    wait_status(32'h100, 32'h100, 200.0, "head set after core reset from a disturbed state");
+
+    // the old candidate is forgotten, so a flit 16 from it starts a new one
+    send_stray(candidate + 12'd16);
+    expect_reg(REG_STATUS, 32'h1FF, "flit 16 from a jump candidate kept before core reset");
+    settle_resync();
+    set_all_modules(EXPECT_DATA, 1, 0, 0);
+    expect_requests(0, 0);
+    expect_range(CNT_JUMPS, 0, 0);
+    expect_range(CNT_DROPPED, 1, 12);
+    checkpoint("core reset from a disturbed state");
 
     // every reset at once from a disturbed state
     add_damage(ahead(1, 2), 0, 3, 1, 32'h10);
@@ -2177,6 +2277,243 @@ module salmon_gbx_tb;
     checkpoint("after saturation");
   endtask
 
+  // retransmission failed on lane 0 behind a lost number (L4)
+  task automatic retransmission_behind_loss(int m);
+    seq_t older;
+    seq_t retried;
+    longint failed_cycle;
+    real deadline;
+    older = ahead(m, 3);
+    retried = older + 12'd4;
+    lost[older] = 1;
+    ignore_request[older] = 1;
+    plan(older, EXPECT_ERASURE);
+    add_damage(retried, 0, 3, 1, 32'h0000_0800);
+    add_damage(retried, 1, 0, 2, 32'h0020_0000);
+    deadline = $realtime + 600.0;
+    while (!(sent[retried] && attempts[retried] >= 2) && $realtime < deadline)
+      #1.0;
+    if (!(sent[retried] && attempts[retried] >= 2)) begin
+      report_error($sformatf("L4: retransmission of %0d not sent", retried));
+      return;
+    end
+    failed_cycle = cycle_at(last_word_ns[retried]);
+    wait_out(retried, 1200.0, "retransmission failed on lane 0");
+    if (request_cycle(retried, failed_cycle) < 0)
+      report_error($sformatf("L4: %0d not requested again after its retransmission failed on lane 0, with %0d of module %0d missing",
+                             retried, older, m));
+    run_ns(60.0);
+  endtask
+
+  // lane 0 failure with the expected number beyond the guard (L4)
+  task automatic lane0_failure_beyond_guard();
+    seq_t h;
+    seq_t first;
+    seq_t s;
+    longint first_cycle;
+    int missing;
+    seq_t first_missing;
+    drain();
+    h = chk_last + 12'd1;
+    first = h + 12'((2 - int'(h[1:0]) + 4) % 4);
+    s = first + 12'd252;
+    ignore_request[s] = 1;
+    plan(s, EXPECT_ERASURE);
+    allow_requests(2, 1500.0);
+    add_damage(s, 0, 3, 2, 32'h0000_2000);
+    send_at(s, $realtime + 6.0);
+    run_ns(150.0);
+    add_damage(s + 12'd4, 0, 0, 0, 32'h0000_0080);
+    first_cycle = core_cycle;
+    send_at(s + 12'd4, $realtime + 6.0);
+    run_ns(400.0);
+    missing = 0;
+    first_missing = '0;
+    for (int k = 0; k < 64; k++)
+      if (request_cycle(first + 12'(4 * k), first_cycle) < 0) begin
+        if (missing == 0)
+          first_missing = first + 12'(4 * k);
+        missing++;
+      end
+    if (missing > 0)
+      report_error($sformatf("L4: lane 0 failure with the expected number beyond the guard left %0d of 64 missing numbers of module 2 unrequested, the first %0d",
+                             missing, first_missing));
+    resume();
+    wait_released(s + 12'd8, 1500.0, "flit after the expected number beyond the guard");
+    run_ns(100.0);
+  endtask
+
+  // lane 0 failure after a core reset (O1)
+  task automatic lane0_failure_after_core_reset();
+    seq_t x;
+    longint first_cycle;
+    drain();
+    x = phy_next_seq[0];
+    set_all_modules(EXPECT_EITHER, 0, 0, 0);
+
+    // the head restarts at x, three below the module 3 flit that sets it
+    chk_last = x - 12'd1;
+    core_reset_pulse(8.0);
+    run_ns(20.0);
+
+    // a failed copy while unsynchronized raises nothing
+    plan(x, EXPECT_DATA);
+    add_damage(x, 0, 0, 2, 32'h0000_0100);
+    send_on(0, x, $realtime + 4.0);
+    while (special_pending[0])
+      #1.0;
+    run_ns(10.0);
+
+    // module 3 sets the head to x
+    plan(x + 12'd3, EXPECT_DATA);
+    send_on(3, x + 12'd3, $realtime + 4.0);
+    while (special_pending[3])
+      #1.0;
+    run_ns(30.0);
+    expect_reg(REG_STATUS, 32'h1FF, "head set after core reset");
+
+    plan(x + 12'd4, EXPECT_EITHER);
+    add_damage(x + 12'd4, 0, 0, 1, 32'h0004_0000);
+    first_cycle = core_cycle;
+    send_on(0, x + 12'd4, $realtime + 4.0);
+    wait_out(x, 600.0, "head after a core reset");
+    if (request_cycle(x, first_cycle) < 0)
+      report_error($sformatf("O1: lane 0 failure of module 0 after a core reset did not request %0d, the oldest missing number of the module",
+                             x));
+    if (release_erasure[x])
+      report_error($sformatf("O1: %0d erased after a lane 0 failure of its module after a core reset", x));
+    resume();
+    run_ns(30.0);
+    set_all_modules(EXPECT_DATA, 1, 0, 0);
+    run_ns(300.0);
+  endtask
+
+  // lane 0 failure after a re-enable (O1)
+  task automatic lane0_failure_after_enable();
+    seq_t h;
+    seq_t oldest;
+    seq_t failed;
+    longint first_cycle;
+    drain();
+    set_module(1, EXPECT_EITHER, 0, 1, 0);
+    reg_write(REG_LANE_ENABLE, 32'hFFFF_00FF);
+    run_ns(100.0);
+    reg_write(REG_LANE_ENABLE, 32'hFFFF_FFFF);
+    wait_status(32'h022, 32'h022, 1000.0, "module 1 re-enabled");
+    run_ns(20.0);
+    set_module(1, EXPECT_DATA, 1, 0, 0);
+    h = chk_last + 12'd1;
+    oldest = h + 12'((1 - int'(h[1:0]) + 4) % 4);
+    failed = oldest + 12'd8;
+    allow_requests(1, 300.0);
+    add_damage(failed, 0, 0, 1, 32'h0000_0040);
+    first_cycle = core_cycle;
+    send_at(failed, $realtime + 6.0);
+    run_ns(150.0);
+    if (request_cycle(oldest, first_cycle) < 0)
+      report_error($sformatf("O1: lane 0 failure of module 1 after a re-enable did not request %0d, the oldest missing number of the module",
+                             oldest));
+    foreach (request_log[i])
+      if (request_log[i].cycle >= first_cycle && request_log[i].seq != oldest)
+        report_error($sformatf("O1: lane 0 failure of module 1 after a re-enable requested %0d", request_log[i].seq));
+    resume();
+    wait_released(failed, 1000.0, "failed flit after a re-enable");
+    run_ns(100.0);
+  endtask
+
+  // module silent for more than 2,047 numbers (L2)
+  task automatic silent_module();
+    seq_t stop;
+    seq_t restart;
+    seq_t missing;
+    int silence;
+    longint first_cycle;
+
+    // idle flits first, so that no data flit is held in the partition while rxclk is stopped
+    set_module(1, EXPECT_EITHER, 0, 0, 0);
+    phy_send_data[1] = 0;
+    run_ns(60.0);
+    stop = phy_next_seq[1];
+    note_silent(stop, 700);
+    phy_rx_stop[1] = 1;
+    run_ns(1200.0);
+    expect_reg(REG_STATUS, 32'h1FF, "module 1 with rxclk stopped");
+    run_ns(1200.0);
+    phy_rx_stop[1] = 0;
+    run_ns(60.0);
+    expect_reg(REG_STATUS, 32'h1FF, "module 1 after rxclk restart");
+
+    // numbers from the restart on get fresh sender records
+    restart = phy_next_seq[2] + 12'd3;
+    for (int k = 0; k < 512; k++) begin
+      clear_sender_record(restart + 12'(4 * k));
+      clear_record(restart + 12'(4 * k));
+    end
+    set_module(1, EXPECT_EITHER, 1, 0, 0);
+    phy_next_seq[1] = restart;
+    phy_send_data[1] = 1;
+    wait_released(restart, 1500.0, "first flit after the silence");
+    set_module(1, EXPECT_DATA, 1, 0, 0);
+    run_ns(200.0);
+
+    missing = ahead(1, 3);
+    silence = seq_distance(stop, missing + 12'd4);
+    $display("%0.3f ns: module 1 silent from %0d, loses %0d at %0d numbers from its last expected number", $realtime,
+             stop, missing, silence);
+    if (silence < 2100 || silence > 4000)
+      report_error($sformatf("L2: loss %0d numbers after the silence began, 2,100 to 4,000 needed", silence));
+    lost[missing] = 1;
+    first_cycle = core_cycle;
+    wait_out(missing, 800.0, "number lost after a silence");
+    if (request_cycle(missing, first_cycle) < 0)
+      report_error($sformatf("L2: %0d of module 1, lost after the module was silent for %0d numbers, not requested",
+                             missing, silence));
+    run_ns(100.0);
+  endtask
+
+  // lane 0 and expected-number rules of the protocol model
+  task automatic test_link_rules();
+    bring_up(12'd2500, 20.0, 20.0, 20.0, 0);
+
+    for (int m = 0; m < 4; m++) begin
+      /*verilator unroll_disable*/
+      retransmission_behind_loss(m);
+    end
+    for (int m = 0; m < 4; m++)
+      allow_requests(m, 200.0);
+    expect_range(CNT_GAPS, 4, 8);
+    expect_range(CNT_DROPPED, 0, 8);
+    expect_range(CNT_RETX, 8, 24);
+    checkpoint("retransmission failed on lane 0 behind a loss");
+
+    lane0_failure_beyond_guard();
+    expect_range(CNT_RETX, 64, 160);
+    expect_range(CNT_GAPS, 2, 3);
+    expect_range(CNT_DROPPED, 0, 4);
+    checkpoint("lane 0 failure with the expected number beyond the guard");
+
+    lane0_failure_after_enable();
+    expect_range(CNT_REALIGN + 1, 0, 2);
+    expect_range(CNT_DROPPED, 0, 4);
+    expect_range(CNT_GAPS, 1, 1);
+    expect_requests(1, 2);
+    checkpoint("lane 0 failure after a re-enable");
+
+    lane0_failure_after_core_reset();
+    expect_range(CNT_CRC, 0, 2);
+    expect_range(CNT_DROPPED, 0, 12);
+    expect_range(CNT_GAPS, 0, 2);
+    expect_range(CNT_RETX, 1, 6);
+    checkpoint("lane 0 failure after a core reset");
+
+    silent_module();
+    allow_requests(1, 200.0);
+    expect_range(CNT_DROPPED, 0, 20);
+    expect_range(CNT_GAPS, 0, 4);
+    expect_range(CNT_RETX, 0, 160);
+    checkpoint("module silent for 2,400 numbers");
+  endtask
+
   initial begin : main
     model_reset();
     bench_reset();
@@ -2211,6 +2548,7 @@ module salmon_gbx_tb;
       "axil": test_axil();
       "header": test_header();
       "counters": test_counters();
+      "link_rules": test_link_rules();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

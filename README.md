@@ -18,7 +18,7 @@ The partition `module_receiver` is signed off: its full signoff run from the com
 |---|---|---|---|
 | Throughput (bench_blocks_per_kcycle) | at least 814 | 861 | bench run workload (signoff bench check) |
 | Latency (bench_latency_cycles) | at most 18 core cycles | 12 | bench run latency (signoff bench check) |
-| Bench runs on RTL | all pass | 9 of 11 (errors and resets fail at one case each, doc/verification.rst) | make sim |
+| Bench runs on RTL | all pass | 12 of 12 (make sim on the merged RTL with L2, L4 and O1 built) | make sim |
 | Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 29 of 30 and 20 of 20; module_receiver passes | signoff mutants check, doc/verification.rst |
 | Coverage of lines and branches | 90% each | salmon_gbx 100% of lines, 99.5% of branches; module_receiver 100% and 100% | signoff coverage check |
 | Partition size | about 20,000 placed instances by the statement of work, planned at 21,600 cells at synthesis and 31,800 routed with taps | 21,562 cells at synthesis, 31,764 routed with 836 taps (30,928 without), DESKEW_DEPTH 4 | module_receiver_route_2 |
@@ -53,7 +53,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only S
 | Command | Does |
 |---|---|
 | `.ci/run` | the test command: signoff's lock, design, bench, coverage and mutants checks on both levels, the four-state simulation and the own checks' bad cases, the partition flow through global placement, `signoff run --early` on both levels and the floorplan and scan target check |
-| `make sim` | the eleven bench runs in Verilator |
+| `make sim` | the twelve bench runs in Verilator |
 | `make model` | the two Murphi models |
 | `make partition-place`, `make partition-route`, `make partition-gds`, `make partition-views-final` | the partition's flow, stage by stage, and its views for the top |
 | `make top-place`, `make top-grt-balance`, `make top-cts`, `make top-groute`, `make top-route`, `make top-eco`, `make top-gds` | the top level's flow, stage by stage; the clock trees are balanced again on global-route parasitics ahead of the shift-mode stage, and the ECO stage repairs slew and hold on the routed and filled top ahead of the final database |

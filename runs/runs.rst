@@ -219,3 +219,11 @@ once global and detailed routing have run.
      - 0
      - 0
      - 5,947.5
+   * - top_ir_1
+     - static IR drop of top_route_4's routed top: bumps stated as ten points a pad (VDD 2.23%, VSS 2.26%), and with M8 and M9 straps of twice the copper (VDD 1.75%, VSS 1.64%); the grid's M8 and M9 pitch halved
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not checked
+     - 5,947.5

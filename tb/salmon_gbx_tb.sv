@@ -2343,6 +2343,46 @@ module salmon_gbx_tb;
     run_ns(100.0);
   endtask
 
+  // lane 0 failure while the expected number is lost (L4)
+  // The expected number is taken with bit 6 set, the top bit but one of its row in the bank.
+  task automatic lane0_failure_at_lost_expected();
+    seq_t h;
+    seq_t expected;
+    longint first_cycle;
+    int requests;
+    drain();
+    h = chk_last + 12'd1;
+    expected = h + 12'((3 - int'(h[1:0]) + 4) % 4);
+    while (!expected[6])
+      expected += 12'd4;
+
+    // module 3 loses its expected number, and the next flit fails on lane 0
+    lost[expected] = 1;
+    add_damage(expected + 12'd4, 0, 0, 2, 32'h0000_0400);
+    first_cycle = core_cycle;
+    phy_limit = expected + 12'd4;
+    wait_released(expected, 1000.0, "lost expected number of module 3");
+    requests = 0;
+    foreach (request_log[i])
+      if (request_log[i].cycle >= first_cycle) begin
+        requests++;
+        if (request_log[i].seq != expected)
+          report_error($sformatf("L4: lane 0 failure of module 3 with %0d expected and lost requested %0d",
+                                 expected, request_log[i].seq));
+      end
+    if (request_cycle(expected, first_cycle) < 0)
+      report_error($sformatf("L4: lane 0 failure of module 3 did not request %0d, its lost expected number", expected));
+    if (requests > 1)
+      report_error($sformatf("L4: %0d requests before %0d was released, one expected", requests, expected));
+    if (release_erasure[expected])
+      report_error($sformatf("L4: %0d erased after a lane 0 failure of its module", expected));
+
+    // the failed flit follows as a gap of the next flit
+    resume();
+    wait_released(expected + 12'd4, 1000.0, "flit failed on lane 0 after a lost expected number");
+    run_ns(100.0);
+  endtask
+
   // lane 0 failure after a core reset (O1)
   task automatic lane0_failure_after_core_reset();
     seq_t x;
@@ -2491,6 +2531,11 @@ module salmon_gbx_tb;
     expect_range(CNT_GAPS, 2, 3);
     expect_range(CNT_DROPPED, 0, 4);
     checkpoint("lane 0 failure with the expected number beyond the guard");
+
+    lane0_failure_at_lost_expected();
+    expect_range(CNT_GAPS, 1, 1);
+    expect_requests(2, 2);
+    checkpoint("lane 0 failure with the expected number lost");
 
     lane0_failure_after_enable();
     expect_range(CNT_REALIGN + 1, 0, 2);

@@ -93,7 +93,7 @@ The wall times are from one ``make sim`` on the shared build machine and vary wi
    * - link_rules
      - 9 us
      - 0.9 s
-     - Rules L4, O1 and L2 of the protocol model. On each module a retransmission fails on lane 0 while an older number of the module is lost for good, and must be requested again and delivered. A lane 0 failure with the expected number beyond the guard must request every missing number of the module up to the guard. A lane 0 failure before the module's first trusted flit, after a re-enable and after a core reset, must request the module's oldest missing number. Module 1's rxclk stops for 2.4 us with status_aligned high, and a flit that the module loses after it restarts must be requested
+     - Rules L4, O1 and L2 of the protocol model. On each module a retransmission fails on lane 0 while an older number of the module is lost for good, and must be requested again and delivered. A lane 0 failure with the expected number beyond the guard must request every missing number of the module up to the guard. Module 3 loses its expected number, chosen with bit 6 set, and its next flit fails on lane 0, after which that number alone must be requested and then delivered. A lane 0 failure before the module's first trusted flit, after a re-enable and after a core reset, must request the module's oldest missing number. Module 1's rxclk stops for 2.4 us with status_aligned high, and a flit that the module loses after it restarts must be requested
 
 Model counterexamples
 ---------------------
@@ -152,6 +152,9 @@ Mutation testing
    * - Seed 2, the eleven runs before link_rules
      - 27 of 30
      - 18 of 20
+   * - Default draw on the tracker with rules L2, L4 and O1, all twelve runs
+     - 30 of 30
+     - 20 of 20
 
 Two drawn mutants of the default draw were proved by the sign-off command to change no output, and were replaced. One holds bit 2 of a deskew read address at 0 inside its increment, which is used only below the last address (4), where that bit is 0 anyway. The other lets a second marker match reload a lane's marker address, and a second match cannot complete before the window of its search closes. The survivors are listed below with the reason that no run shows them.
 

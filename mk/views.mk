@@ -8,14 +8,14 @@ HANDOFF_CORNER_slow := SS
 HANDOFF_CORNER_typical := TT
 HANDOFF_CORNER_fast := FF
 
-# The runs that built the final databases, named in the pin orders
-# (PARTITION_RUN=module_receiver_route_2 TOP_RUN=top_route_4)
+# The runs that built the final databases, named in the pin orders and the
+# Gray-bus report (PARTITION_RUN=module_receiver_route_2 TOP_RUN=top_route_4)
 PARTITION_RUN ?=
 TOP_RUN ?=
 handoff_run = $(if $(filter $(PARTITION),$(1)),$(PARTITION_RUN),$(TOP_RUN))
 handoff_run_variable = $(if $(filter $(PARTITION),$(1)),PARTITION_RUN,TOP_RUN)
 
-.PHONY: views views-pins
+.PHONY: views views-pins gray-bus-report
 
 # One openroad session: level, script, log name, settings. The top reads
 # the partition's handoff views, never those in build/module_receiver/views.
@@ -76,3 +76,25 @@ views-pins: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).pins.
 	mkdir -p doc/pins
 	$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF)/$(level)/$(level).pins.txt doc/pins/$(level).pins.txt;)
 	head -n 1 $(foreach level,$(HANDOFF_LEVELS),doc/pins/$(level).pins.txt)
+
+# Gray pointer crossings of every partition copy at the top, flat, at SS and
+# FF. Each corner report must end on its summary line, and a failed check
+# fails the target once both are written.
+GRAY_BUS_REPORT := $(HANDOFF)/$(TOP)/$(TOP).gray_bus.txt
+GRAY_BUS_DIR := $(HANDOFF)/$(TOP)/gray_bus
+
+gray-bus-report: $(TOP_BUILD)/6_final.odb $(PARTITION_BUILD)/6_final.odb
+	@test -n "$(TOP_RUN)" -a -n "$(PARTITION_RUN)" || { echo "gray-bus-report: name the runs with TOP_RUN=RUN PARTITION_RUN=RUN"; exit 1; }
+	rm -rf $(GRAY_BUS_DIR) $(GRAY_BUS_REPORT)
+	mkdir -p $(GRAY_BUS_DIR)
+	status=0; \
+	for corner in SS FF; do \
+	  BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) OWN_SCRATCH=$(HANDOFF)/own_checks OWN_THREADS=$(HANDOFF_THREADS) \
+	    scripts/run_own_check.sh gray_bus $(TOP) func $$corner $(GRAY_BUS_DIR)/$$corner.txt || status=1; \
+	  grep -q '^gray_bus_report: ' $(GRAY_BUS_DIR)/$$corner.txt || { echo "gray-bus-report: no report at $$corner"; exit 1; }; \
+	done; \
+	{ echo "Gray pointer crossings of $(TOP) in $(TOP_RUN), on the partition of $(PARTITION_RUN), at commit $$(git describe --always --dirty)"; \
+	  echo "written by scripts/gray_bus_report.tcl (make gray-bus-report) from $(TOP_BUILD)/6_final.v and $(PARTITION_BUILD)/6_final.v with their 6_final.spef"; \
+	  for corner in SS FF; do echo; cat $(GRAY_BUS_DIR)/$$corner.txt; done; } > $(GRAY_BUS_REPORT); \
+	echo "gray-bus-report: $(GRAY_BUS_REPORT)"; \
+	exit $$status

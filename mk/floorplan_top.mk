@@ -4,9 +4,10 @@ FLOORPLAN_TOP_DIR := $(BUILD)/floorplan_check
 FLOORPLAN_TOP_DATABASE := $(BUILD)/salmon_gbx/6_final.odb
 FLOORPLAN_TOP_TARGETS := flow/salmon_gbx/targets.tcl
 FLOORPLAN_TOP_CASE_DIR := tests/cases/check_floorplan
+FLOORPLAN_TOP_PINS := doc/pins/salmon_gbx.pins.txt
 FLOORPLAN_TIMEOUT := 900
 FLOORPLAN_TOP_CHECK = CHECK_DATABASE=$(FLOORPLAN_TOP_DATABASE) CHECK_TARGETS=$(FLOORPLAN_TOP_TARGETS) \
-  timeout $(FLOORPLAN_TIMEOUT) openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl
+  CHECK_PIN_ORDER=$(FLOORPLAN_TOP_PINS) timeout $(FLOORPLAN_TIMEOUT) openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan-top check-floorplan-top-selftest
 
@@ -24,7 +25,8 @@ FLOORPLAN_TOP_CASES := \
   top_chain_across_clocks.tcl:scan_chains:chain.46.crosses.clocks \
   top_partition_turned.tcl:macro_orientation:u_receiver_2.MX \
   top_partition_chain_swap.tcl:partition_chains:scan_in.13..reaches.u_receiver_1/scan_in.4 \
-  top_supply_above_grid.tcl:supply_layers:1.supply.shapes.above.M9
+  top_supply_above_grid.tcl:supply_layers:1.supply.shapes.above.M9 \
+  top_pin_swap.tcl:committed_pins:2.of.*pins.differ.*cfg_rst_n.*core_rst_n
 
 check-floorplan-top-selftest:
 	@test -f $(FLOORPLAN_TOP_DATABASE) || { echo "check-floorplan-top-selftest: FAIL: no database $(FLOORPLAN_TOP_DATABASE)"; exit 1; }

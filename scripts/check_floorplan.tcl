@@ -204,6 +204,48 @@ foreach span $pin_spans {
     "$bus\[$first:$last\] within $from to $to um, $outside_span outside"
 }
 
+# committed pin order
+# Chip integration places against the pin order committed in doc/pins, so
+# every pin of the database must stand exactly where that file puts it.
+if {[info exists ::env(CHECK_PIN_ORDER)] && $::env(CHECK_PIN_ORDER) ne ""} {
+  source [file dirname [info script]]/pin_order_rows.tcl
+  set pin_file $::env(CHECK_PIN_ORDER)
+  if {![file readable $pin_file]} {
+    result committed_pins 0 "no file $pin_file"
+  } else {
+    set committed {}
+    set unparsed {}
+    set file [open $pin_file]
+    foreach line [split [read $file] \n] {
+      if {[string trim $line] eq "" || [string match #* $line]} continue
+      if {[regexp {^(\S+)\s+(south|east|north|west)\s+(-?\d+\.\d+)\s+(\S+)$} $line -> layer edge offset name]} {
+        dict lappend committed $name [list $layer $edge $offset]
+      } else {
+        lappend unparsed $line
+      }
+    }
+    close $file
+    set placed {}
+    foreach row [pin_order_rows $block] {
+      lassign $row layer edge offset name
+      dict lappend placed $name [list $layer $edge $offset]
+    }
+    set moved {}
+    foreach name [lsort -dictionary -unique [concat [dict keys $committed] [dict keys $placed]]] {
+      set before [expr {[dict exists $committed $name] ? [dict get $committed $name] : "absent"}]
+      set after [expr {[dict exists $placed $name] ? [dict get $placed $name] : "absent"}]
+      if {$before ne $after} {
+        lappend moved "$name [join $after], committed [join $before]"
+      }
+    }
+    set detail "[llength $moved] of [dict size $placed] pins differ from $pin_file [lrange $moved 0 9]"
+    if {[llength $unparsed] > 0} {
+      append detail ", [llength $unparsed] lines unparsed [lrange $unparsed 0 2]"
+    }
+    result committed_pins [expr {[dict size $committed] > 0 && [llength $unparsed] == 0 && [llength $moved] == 0}] $detail
+  }
+}
+
 # macros
 set macros 0
 set misturned {}

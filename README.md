@@ -60,3 +60,23 @@ The project needs the machine's `signoff` command, which is its sign-off: only S
 | `make signoff` | the release run: both levels from the checkout to GDS, `signoff run` on each, the own checks and the simulations |
 
 Every stage saves its database under `build/`, and a stage is redone only when the content of its inputs changes.
+
+## Views for chip integration
+
+`make views` writes the views of both levels that chip integration takes into `build/handoff/LEVEL/`, from the final databases. The runs that built those databases must be named, for example `make views PARTITION_RUN=module_receiver_route_2 TOP_RUN=top_route_4`. Each openroad session runs on four threads, so the target is run without `-j`. A final database whose stages must not be checked again is named with `-o` (`make -o build/salmon_gbx/6_final.odb views ...`).
+
+| File | Contents and use |
+|---|---|
+| `LEVEL.gds` | merged layout, in which the top holds the partitions and the SRAMs as empty cells |
+| `LEVEL.lef` | abstract for placement and routing at the level above (`write_abstract_lef -bloat_occupied_layers`) |
+| `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | timing models at SS, TT and FF, written one corner a session from the functional constraints without `set_driving_cell` |
+| `LEVEL.v` | final netlist, without fill, tap and decap cells |
+| `LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef` | parasitics extracted from the final database for each sign-off corner, all three equal because ASAP7 has one set of extraction rules |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode, read from `constraints/` on the final layout at SS and FF and written out by OpenSTA, with each port budget tied to its reference register |
+| `LEVEL.pins.txt` | pin order, one line a pin with its layer, edge, offset along the edge in um and name (supply pins are left out) |
+
+The top's models and constraints are built on the partition's views in `build/handoff/module_receiver/`, not on those in `build/module_receiver/views/`. The written constraints carry no comments, so the reasons for each exception are read in `constraints/`. The clock insertion arcs of the top's models do not measure its tree. On top_route_4 the slow model gives core_clk 466.3 ps at least and 420.4 ps at most, where the final stage reports 521.6 to 601.9 ps at the top's registers, so insertion and skew are taken from the final stage's reports.
+
+The pin orders are also copied to `doc/pins/`, where they are committed. `make check-floorplan-top` fails when the top's final database differs from its committed pin order, so `make views-pins` is run again after every final run of the top. The partition's committed pin order is not compared by any check.
+
+`make gray-bus-report`, with the same run names, writes `build/handoff/salmon_gbx/salmon_gbx.gray_bus.txt`: every Gray pointer bit of the four partition copies, timed flat at SS and FF, with its flight from launch to the first synchronizer stage, its clock latencies, its arrival and its skew within the bus. A figure whose path crosses a net that also loads an SRAM pin rests on the SRAM's typical view and is marked as an estimate.

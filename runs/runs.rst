@@ -227,3 +227,19 @@ once global and detailed routing have run.
      - not routed again
      - not checked
      - 5,947.5
+   * - top_groute_3
+     - placement and tree on the partition's placement-stage views, global route from detailed placement in a scratch session: release path -162.5 ps at SS with ideal clocks (weak strip buffers); the stage after the tree stopped in hold repair on those views
+     - -162.5 (global route, ideal clocks)
+     - -16,500
+     - not judged (placement-stage views)
+     - 105 (97 on M6 over bank 2)
+     - not routed
+     - not read
+   * - module_receiver_route_3
+     - the partition at 58% of starting utilization (196 rows) to GDS and routed views; signoff FAIL on ir (0.512% against 0.5%) and electrical (15 slew pins at 0.3256 ns)
+     - +83.3 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 4,663.8

@@ -17,8 +17,14 @@ add_pdn_stripe -grid partition -layer M1 -width 0.018 -pitch 0.54 -offset 0 -fol
 add_pdn_stripe -grid partition -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # straps
-add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The straps are centred across the core, and M6 stands 4.32 um apart, so
+# that the rows along every edge lie within about 2.4 um of a strap. With M5
+# from the west edge and M6 at 5.4 um, the top rows stood 3.8 um above the
+# last M6 strap and the east rows 4.8 um from the last M5 strap, and the
+# port buffers of hf_data in the north-east corner read 0.512% of static
+# drop against 0.5% (module_receiver_route_3).
+add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.436
+add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.2
 
 # vias
 add_pdn_connect -grid partition -layers {M1 M2}

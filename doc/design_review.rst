@@ -208,4 +208,4 @@ The Murphi counterexamples are described in the protocol model. The traces of th
 Items left open by the first review
 -----------------------------------
 
-The first review did not reach the power density behind the 1.5% top IR-drop share, which the top's drop analysis covers, nor the one-cycle write decision between flit_writer and tracker, which the top's setup timing covers. The marker period and realignment rule, AXI access in the first cycle after reset and the cfg_rst_n defaults are now specified in the interface specification, and the scope of the Murphi models in the protocol model.
+The first review did not reach the power density behind the top's IR-drop share (1.5% then, 2.0% since the layout findings below), which the top's drop analysis covers, nor the one-cycle write decision between flit_writer and tracker, which the top's setup timing covers. The marker period and realignment rule, AXI access in the first cycle after reset and the cfg_rst_n defaults are now specified in the interface specification, and the scope of the Murphi models in the protocol model.

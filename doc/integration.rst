@@ -195,4 +195,4 @@ Each chain holds at most about 900 flops, so a full load takes at most about 9 u
 Power
 -----
 
-The block has one supply pair, VDD and VSS, fed from bumps on M9 at the feed points stated in the sign-off configuration. The static drop inside the block is at most 1.5% at the top level and 1.0% inside each partition, each SRAM counted at 3 mW, and the chip's own drop to the bumps comes on top. Signals route up to M7 and the supply mesh uses M7 to M9, so no chip route crosses the block.
+The block has one supply pair, VDD and VSS, fed from 16 um bumps on M9. In each rail's columns the bumps stand 43.2 um apart, VDD and VSS columns alternating 21.6 um apart, in rows 40 um apart from 20 um above the core's south edge (x from 8.16 um for VDD and 27.76 um for VSS on the die), each on an M9 strap of its net. The sign-off configuration states each pad as ten points 1.6 um apart along its strap. The static drop inside the block is at most 2.0% at the top level and 0.5% inside each partition, each SRAM counted at 3 mW, and the chip's own drop to the bumps comes on top. Signals route up to M7 and the supply mesh uses M7 to M9, so no chip route crosses the block.

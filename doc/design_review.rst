@@ -201,9 +201,43 @@ The Murphi counterexamples are described in the protocol model. The traces of th
      - bench run errors (flit on the wrong module)
      - Fixed. Such a flit is dropped before any check and counted in DROPPED
    * - O3
-     - Every partition figure rests on depth 6. Synthesis and placement at depth 4 have not been run.
-     - module_receiver_synth_1, module_receiver_place_2
-     - Open
+     - Every partition figure rested on depth 6. The partition has since been synthesized, placed and routed at depth 4 and sized from it (F5).
+     - module_receiver_route_2, module_receiver_route_3
+     - Closed
+
+Layout findings
+---------------
+
+The first routed tops (top_route_3, top_route_4) brought findings that the plan had not foreseen. Each names the case that failed, the fix and the run that judged it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 22 28
+
+   * - ID
+     - Finding and fix
+     - Failing case and run
+     - Status
+   * - F1
+     - The release output register stood beside the DSP pins in the south-east corner, so the whole run from bank 0 (about 620 um across and 100 um down) fell into the one cycle of SRAM read, bank select and output register, while the 417 ps that the output budget leaves for the register to pin path went nearly unused. The register now stands in the SRAM band just east of bank 3's east strip, where the bus ends (specification, Release path).
+     - top_route_4: setup -379.6 ps at SS on the release chain
+     - Built. At global route with ideal clocks the bus path read -162.5 ps before repair, limited by the strip buffers' drive, and the register to pin path +22.0 ps (top_groute_3)
+   * - F2
+     - One bank select flop a bank drove 928 merge gates across the field and started the worst path. It is now registered once for each bank and group of 32 bus bits (116 copies, release_select_copy), each in its bank's read-select strip. This is an RTL change under the freeze.
+     - top_route_4: the worst path starts at a select flop
+     - Built. The copies start paths no longer than the SRAM's (top_groute_3)
+   * - F3
+     - The static drop of 2.5% per rail is shared as 0.5% inside the partition and 2.0% at the top, from the partition's measured 0.39%. The top's grid then needed about a sixth less drop. The bumps are stated as ten points along each 16 um pad, and the M8 and M9 straps carry twice the copper (10.8 um pitch, since a strap may be at most 2.0 um wide). Inside the partition the M5 and M6 straps are centred and M6 stands 4.32 um apart, because the rows along the north edge read 0.512%.
+     - top_route_4: 2.33% VDD, 2.38% VSS; module_receiver_route_3: 0.512%
+     - Built. top_ir_1 on top_route_4's layout: 1.75% VDD, 1.64% VSS with the copper doubled; the rebuilt partition and top are yet to be analysed
+   * - F4
+     - The plan counted 15,000 placed instances at the top. The function needs about 28,000 cells at synthesis (6,456 flops, about 5,700 QN inverters of the scan flops, the rest logic, most of it in the tracker's window banks, the flit writers and the release chain) and about 44,000 placed without taps, 53,000 with them. The specification states the corrected plan by unit and the growth from synthesis to routing by kind.
+     - top_route_4: 44,163 cells routed without taps against 15,000 planned
+     - Corrected in the specification (Size by unit and kind)
+   * - F5
+     - The partition's core had been sized at DESKEW_DEPTH 6, so at depth 4 it started at 54.6% against 58%. It now has 196 rows (125.064 x 54.0 um), and the top's outline was derived again from it (core 648.432 x 162.270 um). This closes O3.
+     - module_receiver_route_2: 54.6% at the start
+     - Built. 58.4% at detailed placement (module_receiver_route_3)
 
 Items left open by the first review
 -----------------------------------

@@ -29,7 +29,7 @@ set target [balance_target $ends]
 set sorted [lsort -real [dict values $ends]]
 puts [format "register groups on global-route parasitics: %d, end %.1f to %.1f ps, target %.1f ps" \
   [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
-report_hierarchy_clock 4_4_grt_before_balance
+report_hierarchy_clock 4_3_grt_before_balance
 
 # The placement is legal, so this moves nothing, but the buffer insertion
 # under an incremental route legalises each new buffer with the detailed

@@ -1,7 +1,7 @@
 set design salmon_gbx
 
 # outline and core in um, utilization of cells, taps, macros and partitions over the core in %
-set die_size {661.392 168.75}
+set die_size {652.752 166.59}
 set core_margin 2.16
 set utilization {52 60}
 

@@ -32,7 +32,7 @@ The partition `module_receiver` is signed off: its full signoff run from the com
 | cfg_clk insertion | 350 ps | 337.0 ps mean, routed | top_route_4 |
 | SLVT share | at most 25% of cells | 4.1% partition, 14.3% top | own check targets, top_route_4 |
 | Gray-bus spread and flight | 120 ps, 800 ps | all four instances at the top: 27.5 ps, 183.3 ps at SS | own check gray_bus on top_route_4 |
-| Static IR drop | 1.0% partition, 1.5% top | 0.39% partition; top 2.41% VDD, 2.48% VSS, open | module_receiver_route_2, top_signoff_2 |
+| Static IR drop | 0.5% partition, 2.0% top | 0.39% partition; top 2.41% VDD, 2.48% VSS, open | module_receiver_route_2, top_signoff_2 |
 | Partition setup and hold at sign-off | met in both modes, 6 ps hold margin kept | setup +86.7 ps; hold +19.2 ps SS, +9.5 ps FF | module_receiver_route_2 |
 | Top setup and hold | met in both modes | routed, flat: func setup -379.6 ps at SS, hold -51.0 ps at FF (+19.6 ps inside the partitions); shift setup -2,447 ps, hold -233.5 ps at SS; open | own check flat_timing on top_route_4 |
 | Partition routing | no overflow, no DRC | 0 overflow, 0 router and deck violations | module_receiver_route_2 |

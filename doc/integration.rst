@@ -404,7 +404,7 @@ To shift, the functional clocks are stopped low, scan_mode is set to 1, scan_en 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, fed from 16 um bumps on M9. In each rail's columns the bumps stand 43.2 um apart, with VDD and VSS columns alternating about 21.6 um apart, in rows 40 um apart from 20 um above the core's south edge. Each pad lands on an M9 strap of its net. The PDN stage states each pad for sign-off as ten points 1.6 um apart along its strap. The sign-off configuration still holds the statement of top_route_4, three points 6 um apart for each pad with the first VDD column at x = 8.16 um and the first VSS column at x = 27.76 um on the die, and is brought up to date from the next routed top.
+The block has one supply pair, VDD and VSS, fed from 16 um bumps on M9. In each rail's columns the bumps stand 43.2 um apart, with VDD and VSS columns alternating about 21.6 um apart, in rows 40 um apart from 20 um above the core's south edge. Each pad lands on an M9 strap of its net. The PDN stage writes each pad for sign-off as ten points 1.6 um apart along its strap, and the sign-off configuration takes them as written, with the first VDD column at x = 8.16 um and the first VSS column at x = 27.76 um on the die.
 
 The static drop of 2.5% per rail is shared between the levels. The top takes 2.0% from the bumps to the partition pins, the macro pins and its own cells, and each partition 0.5% from its M6 pins to its cells, with each SRAM counted at 3 mW. The chip's own drop to the bumps comes on top. Signals route up to M7 and the supply mesh uses M7 to M9, so no chip route crosses the block.
 

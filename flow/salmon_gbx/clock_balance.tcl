@@ -136,7 +136,9 @@ proc balance_leaves {registers target macro_targets rounds prefix} {
     }
     if {$::balance_parasitics eq "global_routing"} {
       legalize
-      global_route -end_incremental
+      # The first global route may leave overflow for detailed routing,
+      # which the incremental route would otherwise stop on (GRT-0232).
+      global_route -end_incremental -allow_congestion
     }
   }
   puts "leaf balancing: $added buffers"

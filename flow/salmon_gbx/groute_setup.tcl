@@ -7,8 +7,10 @@ proc top_global_route {} {
   # Over the banks M6 is the only horizontal layer, and it carries the
   # 928-bit read bus and about a hundred other nets on 1,462 tracks less the
   # straps. These are straight runs with no pins, so M6 keeps more of its
-  # tracks.
-  set_global_routing_layer_adjustment M6 0.10
+  # tracks. At 0.10, bank 2's south-west corner, where the bus enters the
+  # bank's west strip beside the tracker channel, kept 79 gcells of M6
+  # overflow (top_route_5).
+  set_global_routing_layer_adjustment M6 0.05
 
   # Ten rounds of rip-up settle what can be settled. The overflow that is
   # left over the banks (14 gcells on M6 in top_groute_2) goes on to

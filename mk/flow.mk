@@ -216,7 +216,7 @@ $(PARTITION_BUILD)/digests/5_3_fill: $(PARTITION_BUILD)/5_2_route.odb FORCE
 $(PARTITION_BUILD)/5_3_fill.odb: $(PARTITION_BUILD)/digests/5_3_fill
 	$(call stage_run,fill)
 
-$(PARTITION_BUILD)/digests/6_final: $(PARTITION_BUILD)/6_1_eco.odb FORCE
+$(PARTITION_BUILD)/digests/6_final: $(PARTITION_BUILD)/5_3_fill.odb FORCE
 	$(call stage_digest,$< $(PARTITION_FLOW)/final.tcl $(POST_TREE_TCL))
 
 $(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/digests/6_final
@@ -225,8 +225,10 @@ $(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/digests/6_final
 partition-fill: $(PARTITION_BUILD)/5_3_fill.odb
 partition-final: $(PARTITION_BUILD)/6_final.odb
 
-# slew and hold repair on the routed and filled database, from its extracted
-# parasitics, ahead of the final database
+# slew and hold repair on the routed database, from its extracted parasitics
+# The stage does not feed 6_final: its detailed route stopped on DRT-1231
+# (runs/module_receiver_eco_1.rst), and after two changed cells it kept 403
+# violations through four passes (module_receiver_route_4).
 $(PARTITION_BUILD)/digests/5_3_fill_spef: $(PARTITION_BUILD)/5_3_fill.odb FORCE
 	$(call stage_digest,$< flow/common/extract.tcl $(COMMON_TCL))
 

@@ -3,7 +3,7 @@ source $::env(PROJECT)/flow/common/checks.tcl
 source $::env(PROJECT)/flow/common/report.tcl
 source $::env(PROJECT)/flow/common/corners.tcl
 
-open_stage_corners 6_1_eco
+open_stage_corners 5_3_fill
 global_connect
 check_supplies
 

@@ -243,3 +243,11 @@ once global and detailed routing have run.
      - 0
      - 0
      - 4,663.8
+   * - module_receiver_route_4
+     - the partition's grid with centred M5 and M6 straps 4.32 um apart, rebuilt from the grid to GDS and routed views; SIGNOFF PASS, recorded (static drop 0.252%)
+     - +80.1 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 4,669.4

@@ -1,16 +1,16 @@
 name,figure,value
 module_receiver,bench_blocks_per_kcycle,861
 module_receiver,bench_latency_cycles,12
-module_receiver,cell_area_um2,4695.52
-module_receiver,core_area_um2,6962.94
-module_receiver,die_area_um2,7158.66
+module_receiver,cell_area_um2,4669.36
+module_receiver,core_area_um2,6561.23
+module_receiver,die_area_um2,6753.46
 module_receiver,excepted_endpoints,1128
 module_receiver,exceptions,12
-module_receiver,hold_slack_ns,0.009509
+module_receiver,hold_slack_ns,0.009247
 module_receiver,max_delays_ns,1.2
 module_receiver,period_ns,0.88889
-module_receiver,power_mw,11.2234
-module_receiver,setup_slack_ns,0.08668
+module_receiver,power_mw,11.273
+module_receiver,setup_slack_ns,0.080113
 module_receiver,synth_cells,21562
 module_receiver,timed_endpoints,29182
-module_receiver,wire_length_um,121900
+module_receiver,wire_length_um,121966

@@ -18,8 +18,8 @@ M6 supply pins per net.
 
 The ECO stage was tried on the path to the final database. It changed two
 cells and four nets, and its detailed route kept 403 violations (155 M1 and
-247 M2 spacing, one M2 short) through four passes, which it could not repair
-because every other net had lost its guides. It was stopped, and the final
+247 M2 spacing, one M2 short) through four passes. Their cause was not
+found. It was stopped, and the final
 database is taken from the filled route as before; the stage stays off the
 path (mk/flow.mk).
 

@@ -12,7 +12,7 @@ The specification is in [doc/](doc/index.rst): the plan with its floorplan and c
 
 ## Status
 
-Neither level is signed off under the current limits. The limits now give each level a die area goal (6,800 um² for the partition, 109,500 um² for the top) and share the static drop as 0.5% inside the partition and 2.0% at the top. The partition of module_receiver_route_2, which gave SIGNOFF PASS under the earlier limits, is 7,158.7 um². It was resized to 196 rows (125.064 x 54.0 um, 58.4% at detailed placement) and rebuilt (runs/module_receiver_route_3.rst): every check passed but ir (0.512% against 0.5%, along the north edge) and electrical (15 slew pins at 0.3256 ns). Its grid now has centred M5 straps and M6 straps 4.32 um apart, and the rebuilt partition (module_receiver_route_4) routes clean; its sign-off run was under way when this was written.
+The partition `module_receiver` is signed off: module_receiver_route_4 gives SIGNOFF PASS under the current limits, recorded in runs/signoff.csv. The limits now give each level a die area goal (6,800 um² for the partition, 109,500 um² for the top) and share the static drop as 0.5% inside the partition and 2.0% at the top. The partition was resized to 196 rows (125.064 x 54.0 um, 57.9% at the start), and its grid has centred M5 straps and M6 straps 4.32 um apart, which took its drop from 0.512% (module_receiver_route_3) to 0.252%. The top level is not signed off.
 
 The top's outline was derived again from the resized partitions (core 648.432 x 162.270 um, die 108,742 um²). The release output register stands in the SRAM band east of bank 3, and the bank select is registered for each bank and group of 32 bus bits. The tracker builds the link rules L2, L4 and O1 of the protocol model, with bench run link_rules. The M8 and M9 straps carry twice the copper, which on the routed layout of top_route_4 took the drop from 2.23% to 1.75% on VDD (runs/top_ir_1.rst). The shift-mode stage now follows the balance on global-route parasitics, and the ECO stage feeds the final database. On the resized partition's placement-stage views the release path read -162.5 ps at global route with ideal clocks, limited by weak strip buffers that the global-route stage's repair sizes (runs/top_groute_3.rst). A top built on module_receiver_route_3 (top_route_5) stopped in the balance on global-route parasitics, whose incremental route met 79 gcells of M6 overflow over bank 2; the incremental routes now accept that overflow. No top has been routed with these changes, so the top's figures below are still those of top_route_4, and every miss stands in [signoff/pending](signoff/pending).
 
@@ -23,10 +23,10 @@ The top's outline was derived again from the resized partitions (core 648.432 x 
 | Bench runs on RTL | all pass | 12 of 12 (make sim on the merged RTL with L2, L4 and O1 built) | make sim |
 | Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 30 of 30 and 20 of 20 with link_rules; module_receiver passes | signoff mutants check, doc/verification.rst |
 | Coverage of lines and branches | 90% each | salmon_gbx 100% of lines, 99.5% of branches; module_receiver 100% and 100% | signoff coverage check |
-| Partition size | about 20,000 placed instances by the statement of work, planned at 21,600 cells at synthesis and 31,800 routed with taps | 21,562 cells at synthesis, 31,764 routed with 836 taps (30,928 without), DESKEW_DEPTH 4 | module_receiver_route_2 |
+| Partition size | about 20,000 placed instances by the statement of work, planned at 21,600 cells at synthesis and 31,800 routed with taps | 21,562 cells at synthesis, 31,197 routed with 788 taps, DESKEW_DEPTH 4 | module_receiver_route_4 |
 | Top size | about 15,000 placed instances by the statement of work (95,000 in all), planned at 28,000 cells at synthesis and 53,000 routed with taps | 28,014 cells and 20 macros at synthesis, 53,033 routed with 8,870 taps (44,163 without), 180,089 in all with four partitions | top_route_4 |
-| Partition utilization | 58% | 58.4% at detailed placement, 71.4% routed | module_receiver_route_3 |
-| Die area | at most 6,800 um² partition, 109,500 um² top | 6,753.5 um² partition; top 111,609.9 um² on top_route_4, 108,741.9 um² by the new floorplan, open | module_receiver_route_3, top_route_4 |
+| Partition utilization | 58% | 57.9% at the start, 71.5% routed | own check targets, module_receiver_route_4 |
+| Die area | at most 6,800 um² partition, 109,500 um² top | 6,753.5 um² partition; top 111,609.9 um² on top_route_4, 108,741.9 um² by the new floorplan, open | module_receiver_route_4, top_route_4 |
 | Top utilization | 53% | 53.0% at the start, 55.3% routed | top_place_3, top_route_4 |
 | Channels between partitions | at most 12 um | 10.152 um | top_place_3 |
 | Top global route | no overflow over the SRAM band | 0 overflow, and detailed routing with no violation (top_route_3: 21 and 8) | top_route_4 |
@@ -35,13 +35,13 @@ The top's outline was derived again from the resized partitions (core 648.432 x 
 | cfg_clk insertion | 350 ps | 337.0 ps mean, routed | top_route_4 |
 | SLVT share | at most 25% of cells | 4.1% partition, 14.3% top | own check targets, top_route_4 |
 | Gray-bus spread and flight | 120 ps, 800 ps | all four instances at the top: 27.5 ps, 183.3 ps at SS | own check gray_bus on top_route_4 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.512%, open (module_receiver_route_3); top 2.33% VDD, 2.38% VSS, open (top_route_4), 1.75% and 1.64% with twice the M8 and M9 copper in a trial on that layout (top_ir_1) | module_receiver_route_3, top_route_4, top_ir_1 |
-| Partition setup and hold at sign-off | met in both modes, 6 ps hold margin kept | setup +86.7 ps; hold +19.2 ps SS, +9.5 ps FF | module_receiver_route_2 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.252% (module_receiver_route_4); top 2.33% VDD, 2.38% VSS, open (top_route_4), 1.75% and 1.64% with twice the M8 and M9 copper in a trial on that layout (top_ir_1) | module_receiver_route_4, top_route_4, top_ir_1 |
+| Partition setup and hold at sign-off | met in both modes, 6 ps hold margin kept | setup +80.1 ps; hold +9.2 ps (worst of modes and corners) | module_receiver_route_4 |
 | Top setup and hold | met in both modes | routed, flat: func setup -379.6 ps at SS, hold -51.0 ps at FF (+19.6 ps inside the partitions); shift setup -2,447 ps, hold -233.5 ps at SS; open | own check flat_timing on top_route_4 |
-| Partition routing | no overflow, no DRC | 0 overflow, 0 router and deck violations | module_receiver_route_2 |
+| Partition routing | no overflow, no DRC | 0 overflow, 0 router and deck violations | module_receiver_route_4 |
 | Scan chains | 10 a partition, 48 at the top, each shifts | all 48 shift on the top's final netlist with the partition's (34,340 flops, 1,079 cycles) | make scan-shift-top on top_route_4 |
 | Four-state reset | no control output unknown after reset | passes | make fourstate |
-| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF FAIL on module_receiver_route_3 (ir, electrical); top SIGNOFF FAIL on top_route_4 (electrical port buffer, and rows made stale by the new layout, since removed), with slack, ir and record open | module_receiver_route_3, top_route_4 |
+| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, recorded (module_receiver_route_4); top SIGNOFF FAIL on top_route_4 (electrical port buffer, and rows made stale by the new layout, since removed), with slack, ir and record open | module_receiver_route_4, top_route_4 |
 
 ## RTL freeze
 

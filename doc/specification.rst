@@ -539,7 +539,7 @@ Coordinates are on the die.
      - 237.478 to 306.194
      - 69.12 to 164.43
    * - Release output register region
-     - 517.91 to 529.91
+     - 515.91 to 527.91
      - 69.12 to 164.016
    * - East region (retransmit and DSP pins)
      - 537.192 to 650.592

@@ -136,8 +136,8 @@ puts $report [format "SRAM rows       y = %.3f and %.3f um" $lower_y [expr {$low
 set bank3_east [expr {[snap_up [expr {$partition_x(3) + $partition_width / 2}] 0.054] + $sram_width}]
 set release_width 12.0
 set release_height [expr {2 * $sram_height + $sram_gap}]
-set release_box [list [expr {$bank3_east + 10.0}] $lower_y \
-  [expr {$bank3_east + 10.0 + $release_width}] [expr {$lower_y + $release_height}]]
+set release_box [list [expr {$bank3_east + 8.0}] $lower_y \
+  [expr {$bank3_east + 8.0 + $release_width}] [expr {$lower_y + $release_height}]]
 set release_region [odb::dbRegion_create $block release_output]
 $release_region setRegionType INCLUSIVE
 odb::dbBox_create $release_region {*}[lmap value $release_box {expr {round($value * $dbu)}}]
@@ -157,9 +157,7 @@ close $report
 # the 928-bit bus on to the next bank, so its gates stand in two strips along
 # the bank's outer edges, each gate beside the column it reads. Lanes 0 to 3
 # then cross each bank once on their way east, as do lanes 4 to 7.
-# At 5 um the strips of bank 2, with their repair buffers, left 79 gcells
-# of overflow where the bus enters them (top_route_5).
-set strip_width 7.0
+set strip_width 5.0
 set halo 2.0
 set band_top [expr {$lower_y + 2 * $sram_height + $sram_gap}]
 set strip_boxes {}

@@ -251,3 +251,19 @@ once global and detailed routing have run.
      - 0
      - 0
      - 4,669.4
+   * - top_route_5
+     - this revision's top on module_receiver_route_3's views: placement, tree (insertion 475.0 ps on placement parasitics); stopped in the balance on global-route parasitics (GRT-0232, 79 gcells of M6 overflow over bank 2)
+     - +10.3 (after the tree)
+     - 0
+     - +0.7 FF (after the tree)
+     - 94 (M6 79)
+     - not routed
+     - not read
+   * - top_route_6
+     - strips 7 um wide, on module_receiver_route_4's views: placement repair met 4,510 slew misses and 3,051 long wires; stopped at the tree
+     - -1,032.7 (detailed placement)
+     - -602,726
+     - not reached
+     - not routed
+     - not routed
+     - not read

@@ -92,7 +92,7 @@ proc macro_targets {target} {
 # partition clock pin more than 10 ps before its own, gets a buffer of its
 # own ahead of it, round by round. The buffer is sized to its loads, so that
 # each step adds about 25 ps. On global-route parasitics each round's
-# buffers are routed incrementally before the next round is measured.
+# buffers are routed before the next round is measured.
 proc balance_leaves {registers target macro_targets rounds prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set added 0
@@ -114,9 +114,6 @@ proc balance_leaves {registers target macro_targets rounds prefix} {
     puts [format "leaf balancing: round %d, groups end %.1f to %.1f ps, %d nets with early groups" \
       $round [lindex $ends 0] [lindex $ends end] [dict size $early]]
     if {[dict size $early] == 0} break
-    if {$::balance_parasitics eq "global_routing"} {
-      global_route -start_incremental
-    }
     dict for {net_name pins} $early {
       set xs {}
       set ys {}
@@ -134,11 +131,13 @@ proc balance_leaves {registers target macro_targets rounds prefix} {
       [[lindex $pins 0] getNet] setSigType CLOCK
       incr added
     }
+    # On global-route parasitics the design is routed afresh after each
+    # round. An incremental route of the new buffers stopped on the overflow
+    # that the first route leaves for detailed routing (GRT-0232), and with
+    # that overflow allowed had not ended after 40 minutes (top_route_5).
     if {$::balance_parasitics eq "global_routing"} {
       legalize
-      # The first global route may leave overflow for detailed routing,
-      # which the incremental route would otherwise stop on (GRT-0232).
-      global_route -end_incremental -allow_congestion
+      top_global_route
     }
   }
   puts "leaf balancing: $added buffers"

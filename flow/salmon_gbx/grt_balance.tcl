@@ -13,9 +13,9 @@ source $::env(PROJECT)/flow/salmon_gbx/groute_setup.tcl
 # skew across the hierarchy at SS on global-route parasitics in top_route_3,
 # against 450 to 555 ps and 101 ps on placement parasitics. This stage
 # routes the design globally, balances the groups and macro clock pins
-# again to the 99th percentile of their ends on those parasitics, routing
-# each round's buffers incrementally, and saves the placement. The global
-# route stage then routes it afresh.
+# again to the 99th percentile of their ends on those parasitics in two
+# rounds, routing the design afresh after each, and saves the placement.
+# The global route stage then routes it afresh.
 open_top_stage 4_2_post_cts
 read_top_built_constraints
 apply_dont_use
@@ -31,12 +31,11 @@ puts [format "register groups on global-route parasitics: %d, end %.1f to %.1f p
   [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
 report_hierarchy_clock 4_3_grt_before_balance
 
-# The placement is legal, so this moves nothing, but the buffer insertion
-# under an incremental route legalises each new buffer with the detailed
-# placer, which crashes (signal 8 in Opendp::pointOffMacro) unless it has
-# run once in the session.
+# The placement is legal, so this moves nothing, but the detailed placer
+# crashed on the first legalisation after a buffer insertion (signal 8 in
+# Opendp::pointOffMacro) unless it had run once in the session.
 legalize
-balance_leaves $registers $target [macro_targets $target] 4 grt_delay
+balance_leaves $registers $target [macro_targets $target] 2 grt_delay
 
 global_connect
 check_placement -verbose

@@ -164,7 +164,9 @@ partition-views: $(PARTITION_VIEWS) $(PARTITION_PLACE_VIEWS)/$(PARTITION).lef
 # continuous integration
 ci-partition-place: $(PARTITION_BUILD)/3_4_scan_stitch.odb
 
-ci-check-floorplan: $(PARTITION_BUILD)/3_4_scan_stitch.odb
+# The check takes the legal placement: on the global placement of the
+# 196-row partition two scan flops reached 0.03 um into the die margin.
+ci-check-floorplan: $(PARTITION_BUILD)/3_5_place_dp.odb
 	CHECK_DATABASE=$< CHECK_TARGETS=$(PARTITION_FLOW)/targets.tcl \
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 

@@ -267,3 +267,11 @@ once global and detailed routing have run.
      - not routed
      - not routed
      - not read
+   * - top_route_7
+     - top_route_5 on module_receiver_route_4 with fresh global routes in the balance; the balance raised the core_clk skew from 143.6 to 150.6 ps and the latest group to 623.9 ps; global route running at the end of the session
+     - +9.9 (after the tree)
+     - 0
+     - not read
+     - 93 (M6 64) at the balance
+     - not routed
+     - not read

@@ -268,10 +268,10 @@ once global and detailed routing have run.
      - not routed
      - not read
    * - top_route_7
-     - top_route_5 on module_receiver_route_4 with fresh global routes in the balance; the balance raised the core_clk skew from 143.6 to 150.6 ps and the latest group to 623.9 ps; global route running at the end of the session
-     - +9.9 (after the tree)
-     - 0
-     - not read
-     - 93 (M6 64) at the balance
+     - top_route_5 on module_receiver_route_4 with fresh global routes in the balance, to global route: the balance raised the core_clk skew from 143.6 to 150.6 ps; setup -180.6 ps before repair, -65.7 ps after it, -261.5 ps on the fresh route (skew 158.9 ps); not routed in detail
+     - -261.5 (global route)
+     - -62,727
+     - -110.3 FF (global route)
+     - 144 (M6 106)
      - not routed
      - not read

@@ -5,8 +5,7 @@ top_route_5 on the routed views of module_receiver_route_4, with the read-select
 strips 5 um wide and the balance on global-route parasitics routing the
 design afresh after each of two rounds, in place of the incremental route
 on which top_route_5 stopped. Built with ``make top-groute`` on 8 threads.
-The session ended with the global route stage running, so this record stops
-at the stages before it.
+It ran to the end of the global route stage and was not routed in detail.
 
 Placement and tree
 ------------------
@@ -49,8 +48,30 @@ Shift stage
 The scan clock balance brought each partition's rxclk pin within 17.5 ps of
 its core_clk pin on placement parasitics, after the last change to the tree.
 
-Not reached
------------
+Global route
+------------
 
-Global route with repair (running at the end of the session), detailed
-route, ECO, sign-off.
+::
+
+    timing 5_1_grt_before_repair slow  setup core_clk     wns   -180.6 ps  tns   -19107.9 ps  failing   556 of  18302
+    timing 5_1_grt_repaired slow  setup core_clk     wns    -65.7 ps  tns    -4935.5 ps  failing   253 of  18302
+    timing 5_1_grt          slow  setup core_clk     wns   -261.5 ps  tns   -62726.9 ps  failing   852 of  18302
+    timing 5_1_grt          fast  hold  core_clk     wns   -110.3 ps  tns   -51307.1 ps  failing  1449 of  25041
+    clock 5_1_grt          core_clk hierarchy slow   registers 450.5 to 609.4  srams 448.7 to 541.2  partition pins 287.3 to 330.3, flops 458.6 to 530.9  insertion 609.4 ps  skew 158.9 ps
+    M6             1745304        570499           32.69%             2 /  0 / 106
+    Total          9864111       2152463           21.82%             5 /  0 / 144
+
+With propagated clocks the stage's first global route gives -180.6 ps at SS
+(-360.5 ps in top_route_4 at the same point), and the bounded repair brings it
+to -65.7 ps, 7.4% of the period against the 5% that detailed routing waits
+for. The fresh global route after legalisation then reads -261.5 ps, with the
+core_clk skew at 158.9 ps and 144 gcells of overflow, so the route moved the
+clock nets again as it did in the balance. Detailed routing was not started.
+
+Next
+----
+
+The overflow over bank 2 and the clock nets' dependence on each global route
+are the two causes. Both stages that route afresh (the balance and the
+global route stage) need routes that keep the clock nets in place, which the
+incremental route gave in top_route_4 on a floorplan without overflow.

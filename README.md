@@ -14,7 +14,7 @@ The specification is in [doc/](doc/index.rst): the plan with its floorplan and c
 
 The partition `module_receiver` is signed off: module_receiver_route_4 gives SIGNOFF PASS under the current limits, recorded in runs/signoff.csv. The limits now give each level a die area goal (6,800 um² for the partition, 109,500 um² for the top) and share the static drop as 0.5% inside the partition and 2.0% at the top. The partition was resized to 196 rows (125.064 x 54.0 um, 57.9% at the start), and its grid has centred M5 straps and M6 straps 4.32 um apart, which took its drop from 0.512% (module_receiver_route_3) to 0.252%. The top level is not signed off.
 
-The top's outline was derived again from the resized partitions (core 648.432 x 162.270 um, die 108,742 um²). The release output register stands in the SRAM band east of bank 3, and the bank select is registered for each bank and group of 32 bus bits. The tracker builds the link rules L2, L4 and O1 of the protocol model, with bench run link_rules. The M8 and M9 straps carry twice the copper, which on the routed layout of top_route_4 took the drop from 2.23% to 1.75% on VDD (runs/top_ir_1.rst). The shift-mode stage now follows the balance on global-route parasitics, and the ECO stage feeds the final database. On the resized partition's placement-stage views the release path read -162.5 ps at global route with ideal clocks, limited by weak strip buffers that the global-route stage's repair sizes (runs/top_groute_3.rst). A top built on module_receiver_route_3 (top_route_5) stopped in the balance on global-route parasitics, whose incremental route met 79 gcells of M6 overflow over bank 2, so the balance now routes the design afresh after each of two rounds. Wider read-select strips (top_route_6) broke the placement and were taken back. On module_receiver_route_4 the tree now reads 469.0 ps of core_clk insertion and 59.4 ps of skew on placement parasitics (531.2 ps and 52.8 ps in top_route_4). No top has been routed with these changes, so the top's figures below are still those of top_route_4, and every miss stands in [signoff/pending](signoff/pending).
+The top's outline was derived again from the resized partitions (core 648.432 x 162.270 um, die 108,742 um²). The release output register stands in the SRAM band east of bank 3, and the bank select is registered for each bank and group of 32 bus bits. The tracker builds the link rules L2, L4 and O1 of the protocol model, with bench run link_rules. The M8 and M9 straps carry twice the copper, which on the routed layout of top_route_4 took the drop from 2.23% to 1.75% on VDD (runs/top_ir_1.rst). The shift-mode stage now follows the balance on global-route parasitics, and the ECO stage feeds the final database. On the resized partition's placement-stage views the release path read -162.5 ps at global route with ideal clocks, limited by weak strip buffers that the global-route stage's repair sizes (runs/top_groute_3.rst). A top built on module_receiver_route_3 (top_route_5) stopped in the balance on global-route parasitics, whose incremental route met 79 gcells of M6 overflow over bank 2, so the balance now routes the design afresh after each of two rounds. Wider read-select strips (top_route_6) broke the placement and were taken back. On module_receiver_route_4 the tree now reads 469.0 ps of core_clk insertion and 59.4 ps of skew on placement parasitics (531.2 ps and 52.8 ps in top_route_4), and at global route the bounded repair brought setup at SS from -180.6 to -65.7 ps; the fresh route after it read -261.5 ps with 158.9 ps of skew and 144 gcells of overflow, so that top (top_route_7) was not routed in detail. No top has been routed with these changes, so the top's figures below are still those of top_route_4, and every miss stands in [signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -36,4 +36,15 @@ eco_report 6_1_eco_repair
 eco_finish 6_1_eco [list global_route -allow_congestion \
   -congestion_report_file $build_dir/reports/6_1_eco_congestion.rpt]
 
+# The database is saved ahead of extraction, which drops the router's
+# patches.
 save_stage 6_1_eco
+
+# extracted timing after the route
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/6_1_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_1_eco.spef
+}
+eco_report 6_1_eco

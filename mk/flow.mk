@@ -228,9 +228,10 @@ partition-fill: $(PARTITION_BUILD)/5_3_fill.odb
 partition-final: $(PARTITION_BUILD)/6_final.odb
 
 # slew and hold repair on the routed database, from its extracted parasitics
-# The stage does not feed 6_final: its detailed route stopped on DRT-1231
-# (runs/module_receiver_eco_1.rst), and after two changed cells it kept 403
-# violations through four passes (module_receiver_route_4).
+# The stage does not feed 6_final. Its detailed route stopped on DRT-1231
+# (runs/module_receiver_eco_1.rst) and later kept 403 violations
+# (module_receiver_route_4). It routes clean since module_receiver_eco_2, but
+# its result has not been signed off.
 $(PARTITION_BUILD)/digests/5_3_fill_spef: $(PARTITION_BUILD)/5_3_fill.odb FORCE
 	$(call stage_digest,$< flow/common/extract.tcl $(COMMON_TCL))
 

@@ -107,6 +107,14 @@ once global and detailed routing have run.
      - not reported
      - 1,101 router markers in the fifth attempt, route not finished
      - 4,587.7
+   * - module_receiver_eco_2
+     - ECO stage on module_receiver_route_4 with the clock rules dropped for untouched nets and the nets over new cells routed again: routed clean in three passes, 28.5 min on 4 threads; not on the path to 6_final
+     - +41.2 (flow, extracted)
+     - 0
+     - +27.6 SS, +10.6 FF (flow, extracted)
+     - not reported
+     - 0 (router)
+     - 4,669.5
    * - top_place_1
      - detailed placement on the stand-in partition abstract
      - -17.9

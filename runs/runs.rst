@@ -283,3 +283,11 @@ once global and detailed routing have run.
      - 144 (M6 106)
      - not routed
      - not read
+   * - top_route_8
+     - top_route_7 with the read bus gates spread over the SRAM band, to global route: overflow 65 (144 in top_route_7), the bank 2 corner clear; core_clk insertion 574.2 ps, skew 108.5 ps; setup -62.1 ps after repair, -145.2 ps on the fresh route; not routed in detail
+     - -145.2 (global route)
+     - -6,412
+     - -50.9 FF (global route)
+     - 65 (M6 53)
+     - not routed
+     - not read

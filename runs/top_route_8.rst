@@ -100,6 +100,24 @@ of delay buffers that drive 40 fF at 137 ps of slew, and a repeater wire of
 Placement parasitics see the spread gates' vertical wires at the kit's
 average RC, hence the -42.7 ps at detailed placement.
 
+Hold at global route
+--------------------
+
+A probe on this run's global-route database repaired hold there with the
+ECO's settings (``repair_timing -hold -hold_margin 8 -max_buffer_percent
+10`` on global-route parasitics at SS and FF):
+
+::
+
+    timing probe_hold_before fast  hold  core_clk     wns    -50.9 ps  tns    -3946.7 ps  failing   406 of  25041
+    probe: 1551 cells added by hold repair
+    timing probe_hold_after slow  setup core_clk     wns   -145.2 ps  tns    -6411.3 ps  failing   205 of  18302
+    timing probe_hold_after fast  hold  core_clk     wns      8.0 ps  tns        0.0 ps  failing     0 of  25041
+
+Setup did not move. The global route stage now repairs hold after setup,
+ahead of its fresh route, so that detailed routing lays the buffers. The
+probe's buffers were not routed, and the stage with this change has not run.
+
 Next
 ----
 

@@ -84,4 +84,4 @@ The top's models and constraints are built on the partition's views in `build/ha
 
 The pin orders are also copied to `doc/pins/`, where they are committed. `make check-floorplan-top` fails when the top's final database differs from its committed pin order, so `make views-pins` is run again after every final run of the top. The partition's committed pin order is not compared by any check.
 
-`make gray-bus-report`, with the same run names, writes `build/handoff/salmon_gbx/salmon_gbx.gray_bus.txt`: every Gray pointer bit of the four partition copies, timed flat at SS and FF, with its flight from launch to the first synchronizer stage, its clock latencies, its arrival and its skew within the bus. A figure whose path crosses a net that also loads an SRAM pin rests on the SRAM's typical view and is marked as an estimate.
+`make gray-bus-report`, with the same run names, writes `build/handoff/salmon_gbx/salmon_gbx.gray_bus.txt`: every Gray pointer bit of the four partition copies, timed flat at SS and FF, with its flight from launch to the first synchronizer stage, its clock latencies, its arrival and its skew within the bus. A figure whose path crosses a net that also loads an SRAM pin rests on the SRAM's typical view and is marked as an estimate. The report of top_route_7, on the partition of module_receiver_route_4, is committed as [doc/salmon_gbx.gray_bus.txt](doc/salmon_gbx.gray_bus.txt): all 34 checks pass at SS and FF.

@@ -586,7 +586,7 @@ The partition has M1 rails with M2 followpins, M5 (vertical) straps 5.4 um apart
 
 The bumps are 16 um pads on a regular pattern: in each rail's columns 43.2 um apart, VDD and VSS columns alternating 21.6 um apart, in rows 40 um apart from 20 um above the core's south edge. Each pad sits on one M9 strap of its net and feeds it over the length of the pad, which the PDN stage writes out for sign-off as ten points 1.6 um apart. M9 is thin in the extraction rules (0.401 ohm a square), so a pad stated as one point would overstate the drop. The integration notes give the same pattern.
 
-The static drop of 2.5% per rail is shared out between the levels, since their drops add. The partition takes 0.5% (3.5 mV at the 0.70 V typical supply) from its M6 pins to its cells, from the measured 0.39% of module_receiver_route_2, and the top 2.0% (14.0 mV) from the bumps to the partition pins, the macro pins and its own cells. Each SRAM macro is counted at 3 mW, so the sixteen draw 48 mW, 68.6 mA, and one bank 17.1 mA. With the M8 and M9 straps 21.6 um apart the top read 2.23% on VDD and 2.26% on VSS on the routed layout of top_route_4, and with twice that copper 1.75% and 1.64% (top_ir_1). The drop is analysed at the activity of the workload run. The power and drop figures come from the runs recorded in runs/.
+The static drop of 2.5% per rail is shared out between the levels, since their drops add. The partition takes 0.5% (3.5 mV at the 0.70 V typical supply) from its M6 pins to its cells, from the measured 0.39% of module_receiver_route_2, and the top 2.0% (14.0 mV) from the bumps to the partition pins, the macro pins and its own cells. Each SRAM macro is counted at 3 mW, so the sixteen draw 48 mW, 68.6 mA, and one bank 17.1 mA. With the M8 and M9 straps 21.6 um apart the top read 2.23% on VDD and 2.26% on VSS on the routed layout of top_route_4, and with twice that copper 1.75% and 1.64% (top_ir_1). On the routed layout of top_route_7, with the straps 10.8 um apart and each bump stated as ten points of its pad, sign-off read 1.57% on VDD and 1.43% on VSS. The drop is analysed at the activity of the workload run. The power and drop figures come from the runs recorded in runs/.
 
 Clock trees
 -----------

@@ -276,13 +276,13 @@ once global and detailed routing have run.
      - not routed
      - not read
    * - top_route_7
-     - top_route_5 on module_receiver_route_4 with fresh global routes in the balance, to global route: the balance raised the core_clk skew from 143.6 to 150.6 ps; setup -180.6 ps before repair, -65.7 ps after it, -261.5 ps on the fresh route (skew 158.9 ps); not routed in detail
-     - -261.5 (global route)
-     - -62,727
-     - -110.3 FF (global route)
+     - top_route_5 on module_receiver_route_4 with fresh global routes in the balance, routed in detail with no violation; the ECO met hold but did not route (51,319 violations after its first pass) and the final database was made without it; SIGNOFF FAIL on slack, clocks and electrical, drop 1.57% and 1.43%, recorded
+     - -261.7 (sign-off, SS)
+     - -54,777
+     - -84.0 FF (sign-off)
      - 144 (M6 106)
-     - not routed
-     - not read
+     - 0 router, 0 deck
+     - 108,741.9 die
    * - top_route_8
      - top_route_7 with the read bus gates spread over the SRAM band, to global route: overflow 65 (144 in top_route_7), the bank 2 corner clear; core_clk insertion 574.2 ps, skew 108.5 ps; setup -62.1 ps after repair, -145.2 ps on the fresh route; not routed in detail
      - -145.2 (global route)

@@ -2,11 +2,11 @@
 
 salmon-gbx is the die-to-die ADC sample receiver of one 212.5 Gb/s PAM4 lane of a 1.6T optical DSP, in ASAP7. It receives flits from a chiplet-attached ADC over four D2D modules of eight lanes, each on its own forwarded 1 GHz clock, deskews the lanes on a periodic marker, checks a CRC-8 per lane, crosses into the 1.125 GHz core clock through elastic buffers, reorders the flits in sixteen SRAM macros, requests retransmission of damaged or missing flits, and delivers 116-sample blocks in sequence order to the DSP. The top level `salmon_gbx` holds four copies of the hardened partition `module_receiver`.
 
-![Routed top level, top_route_4](runs/pictures/top_route_4_layout.png)
+![Routed top level, top_route_7](runs/pictures/top_route_7_layout.png)
 
 ![Routed partition, module_receiver_route_4](runs/pictures/module_receiver_route_4_layout.png)
 
-The routed top level of top_route_4 and partition of module_receiver_route_4, drawn by flow/common/picture.tcl with wires, fill and taps hidden. Cells are shaded by unit as the legend under each picture gives. Registers are known by their RTL names, the release strips and output register by their placement regions, and the cells that synthesis or the flow numbered take the unit of most of their neighbours. The SRAM macros, the four partitions and the placement regions are outlined in grey.
+The routed top level of top_route_7 and partition of module_receiver_route_4, drawn by flow/common/picture.tcl with wires, fill and taps hidden. Cells are shaded by unit as the legend under each picture gives. Registers are known by their RTL names, the release strips and output register by their placement regions, and the cells that synthesis or the flow numbered take the unit of most of their neighbours. The SRAM macros, the four partitions and the placement regions are outlined in grey.
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and clocking ([specification](doc/specification.rst)), the [interface](doc/interface.rst) at every port and register, the [protocol model](doc/protocol_model.rst), the [integration notes](doc/integration.rst), the [verification reference](doc/verification.rst) and the [design review](doc/design_review.rst). The flow's runs are recorded in [runs/](runs/runs.rst).
 
@@ -14,7 +14,7 @@ The specification is in [doc/](doc/index.rst): the plan with its floorplan and c
 
 The partition `module_receiver` is signed off: module_receiver_route_4 gives SIGNOFF PASS under the current limits, recorded in runs/signoff.csv. The limits now give each level a die area goal (6,800 um² for the partition, 109,500 um² for the top) and share the static drop as 0.5% inside the partition and 2.0% at the top. The partition was resized to 196 rows (125.064 x 54.0 um, 57.9% at the start), and its grid has centred M5 straps and M6 straps 4.32 um apart, which took its drop from 0.512% (module_receiver_route_3) to 0.252%. The top level is not signed off.
 
-The top's outline was derived again from the resized partitions (core 648.432 x 162.270 um, die 108,742 um²). The release output register stands in the SRAM band east of bank 3, and the bank select is registered for each bank and group of 32 bus bits. The tracker builds the link rules L2, L4 and O1 of the protocol model, with bench run link_rules. The M8 and M9 straps carry twice the copper, which on the routed layout of top_route_4 took the drop from 2.23% to 1.75% on VDD (runs/top_ir_1.rst). The shift-mode stage now follows the balance on global-route parasitics, and the ECO stage feeds the final database. On the resized partition's placement-stage views the release path read -162.5 ps at global route with ideal clocks, limited by weak strip buffers that the global-route stage's repair sizes (runs/top_groute_3.rst). A top built on module_receiver_route_3 (top_route_5) stopped in the balance on global-route parasitics, whose incremental route met 79 gcells of M6 overflow over bank 2, so the balance now routes the design afresh after each of two rounds. Wider read-select strips (top_route_6) broke the placement and were taken back. On module_receiver_route_4 the tree now reads 469.0 ps of core_clk insertion and 59.4 ps of skew on placement parasitics (531.2 ps and 52.8 ps in top_route_4), and at global route the bounded repair brought setup at SS from -180.6 to -65.7 ps; the fresh route after it read -261.5 ps with 158.9 ps of skew and 144 gcells of overflow, so that top (top_route_7) was not routed in detail. No top has been routed with these changes, so the top's figures below are still those of top_route_4, and every miss stands in [signoff/pending](signoff/pending).
+Its best layout is top_route_7 (runs/top_route_7.rst), built on module_receiver_route_4 with the new outline (die 108,742 um²), the release output register east of bank 3, the bank select registered for each bank and group of 32 bus bits, and the tracker's link rules L2, L4 and O1. It routed in detail with no violation. Its ECO stage met hold but did not route (51,319 violations after the first pass of its detailed route), so the final database was made without it. The full sign-off run on that layout (recorded in runs/signoff.csv) passes drc, lvs, grid, routing of the layout, power and ir, with a static drop of 1.57% on VDD and 1.43% on VSS against the top's 2.0%. It fails on setup (-261.7 ps at SS), hold (-84.0 ps at FF), slew (103 pins at SS), the clock slew of six bank select copies, port skew and the core_clk skew (154.4 ps at SS), each listed in [signoff/pending](signoff/pending). Two causes were found and fixed after it, judged at global route in top_route_8 (runs/top_route_8.rst). The SRAM's read pins all lie in its lowest 12.3 um, which crowded the read bus onto a quarter of the band's M6 tracks, so the read bus gates are now spread over the band's height. Global route then read 65 gcells of overflow instead of 144, 108.5 ps of skew, 574.2 ps of insertion and -145.2 ps of setup, where top_route_7 read 158.9 ps, 609.4 ps and -261.5 ps. Hold is now repaired at global route, where 1,551 buffers met it with setup unchanged, so that the ECO is left a small repair. The ECO's detailed route now converges on the partition (runs/module_receiver_eco_2.rst). No top has been routed with these two changes. The balance of the core_clk leaves on global-route parasitics still does not converge.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,24 +24,24 @@ The top's outline was derived again from the resized partitions (core 648.432 x 
 | Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 30 of 30 and 20 of 20 with link_rules; module_receiver passes | signoff mutants check, doc/verification.rst |
 | Coverage of lines and branches | 90% each | salmon_gbx 100% of lines, 99.5% of branches; module_receiver 100% and 100% | signoff coverage check |
 | Partition size | about 20,000 placed instances by the statement of work, planned at 21,600 cells at synthesis and 31,800 routed with taps | 21,562 cells at synthesis, 31,197 routed with 788 taps, DESKEW_DEPTH 4 | module_receiver_route_4 |
-| Top size | about 15,000 placed instances by the statement of work (95,000 in all), planned at 28,000 cells at synthesis and 53,000 routed with taps | 28,014 cells and 20 macros at synthesis, 53,033 routed with 8,870 taps (44,163 without), 180,089 in all with four partitions | top_route_4 |
+| Top size | about 15,000 placed instances by the statement of work (95,000 in all), planned at 28,000 cells at synthesis and 53,000 routed with taps | 28,586 cells at synthesis, 45,578 routed with 8,772 taps (36,806 without), 170,366 in all with four partitions | top_route_7 |
 | Partition utilization | 58% | 57.9% at the start, 71.5% routed | own check targets, module_receiver_route_4 |
-| Die area | at most 6,800 um² partition, 109,500 um² top | 6,753.5 um² partition; top 111,609.9 um² on top_route_4, 108,741.9 um² by the new floorplan, open | module_receiver_route_4, top_route_4 |
-| Top utilization | 53% | 53.0% at the start, 55.3% routed | top_place_3, top_route_4 |
+| Die area | at most 6,800 um² partition, 109,500 um² top | 6,753.5 um² partition, 108,741.9 um² top | module_receiver_route_4, top_route_7 |
+| Top utilization | 53% | 53.6% at the start, 55.3% routed | own check targets, top_route_7 |
 | Channels between partitions | at most 12 um | 10.152 um | top_place_3 |
-| Top global route | no overflow over the SRAM band | 0 overflow, and detailed routing with no violation (top_route_3: 21 and 8) | top_route_4 |
-| rxclk insertion and skew | 350 ps, 80 ps | at most 271.5 ps, 51.8 ps skew at SS | own check clock_targets on top_route_4 |
-| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | routed and extracted at SS: 627.4 ps; skew 145.1 ps with the SRAM clock pins (105.4 ps over registers and partition flops), 108.9 ps at FF; open | own check clock_targets on top_route_4, final stage report |
-| cfg_clk insertion | 350 ps | 337.0 ps mean, routed | top_route_4 |
-| SLVT share | at most 25% of cells | 4.1% partition, 14.3% top | own check targets, top_route_4 |
-| Gray-bus spread and flight | 120 ps, 800 ps | all four instances at the top: 27.5 ps, 183.3 ps at SS | own check gray_bus on top_route_4 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.252% (module_receiver_route_4); top 2.33% VDD, 2.38% VSS, open (top_route_4), 1.75% and 1.64% with twice the M8 and M9 copper in a trial on that layout (top_ir_1) | module_receiver_route_4, top_route_4, top_ir_1 |
+| Top global route | no overflow over the SRAM band | 144 gcells (M6 106) on top_route_7, routed in detail with no violation; 65 with the read bus gates spread (top_route_8, not routed); open | top_route_7, top_route_8 |
+| rxclk insertion and skew | 350 ps, 80 ps | at most 270.3 ps, 49.7 ps skew at SS | own check clock_targets on top_route_7 |
+| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | routed and extracted: 551.2 ps at SS; skew 154.4 ps at SS and 144.3 ps at FF with the SRAM clock pins; open | own check clock_targets on top_route_7 |
+| cfg_clk insertion | 350 ps | 337.2 ps mean, routed | own check clock_targets on top_route_7 |
+| SLVT share | at most 25% of cells | 4.1% partition, 9.5% top | own check targets, module_receiver_route_4, top_route_7 |
+| Gray-bus spread and flight | 120 ps, 800 ps | all four instances at the top: at most 28.0 ps and 188.2 ps at SS and FF | make gray-bus-report on top_route_7 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.252%; top 1.57% VDD, 1.43% VSS | module_receiver_route_4, sign-off on top_route_7 |
 | Partition setup and hold at sign-off | met in both modes, 6 ps hold margin kept | setup +80.1 ps; hold +9.2 ps (worst of modes and corners) | module_receiver_route_4 |
-| Top setup and hold | met in both modes | routed, flat: func setup -379.6 ps at SS, hold -51.0 ps at FF (+19.6 ps inside the partitions); shift setup -2,447 ps, hold -233.5 ps at SS; open | own check flat_timing on top_route_4 |
+| Top setup and hold | met in both modes | routed, flat: func setup -261.7 ps at SS, hold -84.0 ps at FF (+28.1 ps on the rxclks); shift setup met, hold -84.0 ps at FF; open | own check flat_timing on top_route_7 |
 | Partition routing | no overflow, no DRC | 0 overflow, 0 router and deck violations | module_receiver_route_4 |
-| Scan chains | 10 a partition, 48 at the top, each shifts | all 48 shift on the top's final netlist with the partition's (34,340 flops, 1,079 cycles) | make scan-shift-top on top_route_4 |
+| Scan chains | 10 a partition, 48 at the top, each shifts | all 48 shift on the top's final netlist with the partition's (34,420 flops, 1,091 cycles); the top's seven core_clk chains hold 915 flops against the 905 of the floorplan check | make scan-shift-top and make check-floorplan-top on top_route_7 |
 | Four-state reset | no control output unknown after reset | passes | make fourstate |
-| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, recorded (module_receiver_route_4); top SIGNOFF FAIL on top_route_4 (electrical port buffer, and rows made stale by the new layout, since removed), with slack, ir and record open | module_receiver_route_4, top_route_4 |
+| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS, recorded (module_receiver_route_4); top SIGNOFF FAIL on top_route_7 (slack, clocks, electrical, and levels, which found the partition's run outside that build folder), recorded | module_receiver_route_4, top_route_7 |
 
 ## RTL freeze
 

@@ -370,10 +370,18 @@ proc eco_finish {stage route} {
   # routed top of top_route_9 the route of the changed nets alone stalled at
   # 508 and then 681 violations, the same after a second route of the nets
   # named in them, whereas the route stage's full route ends clean.
+  # The clock nets with a non-default rule (the roots and trunks) are
+  # routed again as well: kept with their wires, they ended that route with
+  # 32 metal spacing violations against the rails (6_1_eco_drc.rpt-5.rpt)
+  # that the router could not mend without guides. Such a route runs to the
+  # router's own end, as the route stage's does, where the route of the
+  # changed nets alone stops after ten passes.
   global eco_reroute
+  set end_iter {-droute_end_iter 10}
   if {[info exists eco_reroute] && $eco_reroute eq "signals"} {
+    set end_iter {}
     foreach net [$block getNets] {
-      if {![$net isSpecial] && ([$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]])} {
+      if {![$net isSpecial] && ([$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL")} {
         dict set touched [$net getName] $net
       }
     }
@@ -429,31 +437,39 @@ proc eco_finish {stage route} {
         -output_drc $build_dir/reports/${stage}_drc.rpt \
         -output_maze $build_dir/reports/${stage}_maze.log \
         -drc_report_iter_step 5 \
-        -droute_end_iter 10 \
+        {*}$end_iter \
         -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break
     }
-    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+    # One message can name several pins (two in the ECO of top_route_9),
+    # so every pin named in the log is taken.
+    set pin_names [regexp -all -inline {Pin \S+ does not have access point} $log]
+    if {$attempt == 3 || $pin_names eq ""} {
       error $message
     }
-    set iterm [$block findITerm $pin_name]
-    set net [$iterm getNet]
-    puts "eco: route [$net getName] again, from $pin_name"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set touched [$net getName] $net
-    if {[dict exists $rules [$net getName]]} {
-      $net setNonDefaultRule [lindex [dict get $rules [$net getName]] 1]
-      dict unset rules [$net getName]
-    }
     global_route -start_incremental
-    $iterm disconnect
-    $iterm connect $net
+    foreach {- pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        error "DRT-1231 names $pin_name, which is no instance pin"
+      }
+      set net [$iterm getNet]
+      puts "eco: route [$net getName] again, from $pin_name"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set touched [$net getName] $net
+      if {[dict exists $rules [$net getName]]} {
+        $net setNonDefaultRule [lindex [dict get $rules [$net getName]] 1]
+        dict unset rules [$net getName]
+      }
+      $iterm disconnect
+      $iterm connect $net
+    }
     global_route -end_incremental
     foreach net [$block getNets] {
       if {![dict exists $touched [$net getName]]} {
@@ -513,7 +529,7 @@ proc eco_finish {stage route} {
       -output_drc $build_dir/reports/${stage}_drc.rpt \
       -output_maze $build_dir/reports/${stage}_maze.log \
       -drc_report_iter_step 5 \
-      -droute_end_iter 10 \
+      {*}$end_iter \
       -verbose 1
   }
   dict for {name entry} $rules {

@@ -197,6 +197,45 @@ scan-func-check):
 - Scan shift: all 48 chains shift (34,420 flops, 1,091 cycles). Scan func
   check: passes (48 top inputs to 8 SI pins and 40 partition inputs).
 
+Shift hold in flat timing
+-------------------------
+
+Read from the worst paths of the own flat timing in shift
+(flat_timing.salmon_gbx.shift.SS and .FF, on the final database without the
+ECO) and from a probe on 5_3_fill.odb with 5_3_fill.spef and the shift
+constraints (scan_clk arrival at each partition's clock pins, the corner's
+mean without derating; nothing saved):
+
+- The worst shift hold paths at FF run inside the partitions, from the
+  write pointer's Gray register (rxclk) to the first synchronizer stage
+  (core_clk), -110.3 ps at u_receiver_0. Its launch reaches the partition's
+  rxclk pin at 293.2 ps (early, out of the rxclk mux _21118_ after 18 scan
+  clock delay buffers), its capture the core_clk pin at 434.1 ps (late,
+  after the core_clk mux, the partition branch with three repeaters, and
+  three delay buffers of the balance stages). At SS the worst is the same
+  path of u_receiver_3, -81.6 ps, with 544.5 ps at the rxclk mux against
+  693.2 ps at the core_clk pin.
+- Without derating, the rxclk pin stands ahead of the core_clk pin by 39,
+  14.5, 48 and 70 ps at SS and by 96, 54, 50 and 70 ps at FF (u_receiver_0
+  to 3). The shift stage aligned them within 15 ps at SS on placement
+  estimates; the routed wires and the corner move them apart again, since
+  the rxclk side is a chain of RVT BUFx2 cells (about 18 ps each at SS and
+  11 at FF) and the core_clk side a long branch whose repeated wires scale
+  little between the corners.
+- The two pins share only the scan_clk port buffer and its AND gate, so the
+  5% derating applies to some 400 ps (FF) to 650 ps (SS) of clock path on
+  each side. That alone is wider than the 41 ps data path of the Gray
+  register at FF, so no number of delay buffers at the rxclk mux meets both
+  corners. Sign-off does not see these paths, since it reads the partitions
+  as timing views; only flat timing does.
+
+Fix for the next run, not yet built: take each rxclk mux's scan input from
+its partition's own core_clk branch, at the partition, so that the two pins
+share the clock path up to the partition and differ by the mux alone, or
+time these paths with a written exception and its proof. The ECO's core_clk
+balance leaves the partitions' paths alone, so it does not change these
+figures.
+
 Balance on the routed database (probe)
 --------------------------------------
 
@@ -267,7 +306,7 @@ padding was taken out again. The core_clk balance, useful skew
 and repeaters of the probe above joined the same stage rather than a second
 one, since a second routed ECO would have needed the first to route.
 
-The ECO then ran with the balance (12 threads, 8.5 minutes to its repair
+The ECO then ran with the balance (8 threads, 8.5 minutes to its repair
 report). Its repair took setup at SS from -150.5 to -65.9 ps (48 endpoints;
 -81.7 ps without the balance), kept hold at +23.3 ps at SS and +8.0 ps at
 FF, and left 16 slew pins, with 1,643 cells added or resized and 5,587 nets
@@ -297,7 +336,8 @@ holds. A stage that ends with violations saves its database as
 Next
 ----
 
-- The route of every signal net (12 threads) read 22,310, 2,935, 1,917,
+- The route of every signal net (8 threads: flow/common/setup.tcl sets
+  the count whatever make passes) read 22,310, 2,935, 1,917,
   276, 53, 46, 43 and 30 violations after its passes, the last at the end
   of the session, when it was stopped unfinished.
 - Finish the ECO with the route of every signal net (eco_reroute signals),

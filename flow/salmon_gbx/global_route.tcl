@@ -21,7 +21,8 @@ report_corner_timing 5_1_grt_before_repair
 # number of iterations, and the design is routed afresh after legalisation
 # in place of the incremental route. On the placement of top_route_4 this
 # took 626 s and 653 s on 4 threads and brought setup at SS from -360.5 to
-# -192.1 ps, with 1 gcell of overflow left. Hold is left to the ECO on the
+# -192.1 ps, with 1 gcell of overflow left. Hold is repaired at the head of
+# the detailed route stage (detail_route.tcl) and again in the ECO on the
 # routed database.
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 0 -max_iterations 200

@@ -241,7 +241,11 @@ The routed tops (top_route_3 to top_route_9) brought findings that the plan had 
    * - F6
      - Each fresh global route with overflow lays the core_clk nets anew, so the leaves move by up to 90 ps from one route to the next, and a balance or hold repair made on one route does not hold on the next. Balancing on the routed top's extracted parasitics, where the clock nets that the ECO leaves alone keep their wires, removes the dependence. The ECO stage now trims and lengthens the leaves' delay chains there, with useful skew at failing setup endpoints (specification, Clock trees).
      - top_route_9: core_clk skew 166.9 ps at SS routed, insertion 603.8 ps; top_cts_3: 76.7 ps after the balance, 142.3 ps after the next global route
-     - Built, not yet routed. The ECO's repair on top_route_9 gave 84.6 ps at SS and 88.7 ps at FF on extracted parasitics ahead of its route, whose route of the changed nets stalled at 681 violations
+     - Built and routed once, not met. The ECO's repair on top_route_9 gave 84.6 ps at SS and 88.7 ps at FF on extracted parasitics ahead of its route. Its route of every signal net ended clean, but the final stage read 185.7 ps at SS and 159.8 ps at FF: the clock driver sizing had resized a repeater on a long branch (wire24617), whose net was then routed again through the congested release merge field and came out 79 ps slower at both corners (runs/top_route_9.rst, ECO with every signal net routed again)
+   * - F7
+     - In shift each partition's rxclk and core_clk pins take scan_clk through different clock muxes and separate lines from the scan_clk port, so they share only the port buffer and one AND gate. The shift stage aligned their mean arrivals within 15 ps at SS on placement estimates. On the routed top the rxclk pin stood 14.5 to 70 ps ahead at SS and 50 to 96 ps at FF, and the 5% derating on 400 to 650 ps of unshared path on each side alone exceeds the 41 ps data path at FF from the write pointer's Gray register to the first synchronizer stage. Fix, not yet built: take each rxclk mux's scan input from the partition's own core_clk branch at the partition, so that the two pins share the path up to it, or time these paths with a written exception and its proof.
+     - top_route_9: flat timing in shift, hold on these paths -81.6 ps at SS and -110.3 ps at FF without the ECO, -54.1 and -94.4 ps with it (2,326 and 2,043 failing shift endpoints at FF)
+     - Open. Sign-off reads the partitions as timing views and does not see these paths; only the own flat timing does
 
 Items left open by the first review
 -----------------------------------

@@ -300,7 +300,7 @@ once global and detailed routing have run.
      - not routed
      - not read
    * - top_route_9
-     - top_route_8's global route, hold repaired at the head of the detailed route stage (the global route stage's hold repair stalled in the global router), routed in detail with no violation in 1 h 49 min; the ECO's repair met hold at FF and took setup to -81.7 ps, but its detailed route was killed for want of memory in its third pass (703 violations); final database without the ECO; SIGNOFF FAIL on slack, clocks and electrical, recorded. The ECO alone again: stopped on DRT-1231, then 508 violations and 50 nets unrouted. With the balance on the routed top's parasitics its repair gave core_clk skew 84.6 ps at SS and 88.7 ps at FF, setup -65.9 ps and hold met, but the route of its 5,587 changed nets stalled at 681 violations; a route of every signal net was started
+     - top_route_8's global route, hold repaired at the head of the detailed route stage (the global route stage's hold repair stalled in the global router), routed in detail with no violation in 1 h 49 min; the ECO's repair met hold at FF and took setup to -81.7 ps, but its detailed route was killed for want of memory in its third pass (703 violations); final database without the ECO; SIGNOFF FAIL on slack, clocks and electrical, recorded. The ECO alone again: stopped on DRT-1231, then 508 violations and 50 nets unrouted. With the balance on the routed top's parasitics its repair gave core_clk skew 84.6 ps at SS and 88.7 ps at FF, setup -65.9 ps and hold met, but the route of its 5,587 changed nets stalled at 681 violations. Its route of every signal net then ended clean in 2 h 06 min, but one resized clock repeater's net was routed again 79 ps slower through the release merge field, and its final read skew 185.7 ps at SS, setup -214.9 ps and hold -66.1 ps at FF (SIGNOFF FAIL; the final without the ECO stays the one handed on)
      - -150.5 (sign-off, SS)
      - -11,349
      - -58.6 FF (sign-off)

@@ -333,28 +333,111 @@ clock nets that the repair left alone, so that the balance measured on them
 holds. A stage that ends with violations saves its database as
 6_1_eco_failed for a look at them.
 
+ECO with every signal net routed again
+--------------------------------------
+
+The ECO ran again alone on the same filled and extracted top, at commit
+fd47c8d's flow/common/eco.tcl (the other ECO files and the build as above),
+with every signal net and the ten clock nets with a non-default rule routed
+again and the router run to its own end. Its repair was the same as before,
+step for step (setup -65.9 ps at SS on 48 endpoints, hold +23.3 ps at SS and
++8.0 ps at FF, 1,643 cells added or resized). 56,051 nets were routed again.
+The global route left 49 gcells with an overflow of one, all in the release
+merge field between x 300 and 370 um, and dropped the non-default rule of
+net24609 to ease it (GRT-0273). The detailed route met no DRT-1231 and ended
+clean after 2 h 05 min 50 s on 8 threads (15 h 10 min of CPU, 26.3 GB peak):
+
+.. code-block:: text
+
+   violations after each pass: 22,734  2,754  1,705  161  29  10  10  0
+   eco: 0 routing violations
+
+The final stage (6_final, extracted at SS and FF) then read:
+
+.. code-block:: text
+
+   clock 6_final  core_clk hierarchy slow  registers 453.3 to 639.1  srams 452.3 to 530.1  insertion 639.1 ps  skew 185.7 ps
+   clock 6_final  core_clk hierarchy fast  registers 289.6 to 446.1  srams 284.8 to 346.6  insertion 446.1 ps  skew 159.8 ps
+   timing 6_final  slow  setup core_clk  wns -214.9 ps  tns -12244.6 ps  failing 375 of 18302
+   timing 6_final  slow  hold  core_clk  wns  -54.5 ps  tns  -1482.6 ps  failing  61 of 25041
+   timing 6_final  fast  hold  core_clk  wns  -66.1 ps  tns  -7718.8 ps  failing 214 of 25041
+
+So the route lost what the repair had gained on the clock. Probes on
+5_3_fill and 6_final (each with its own SPEF, nothing saved) traced it:
+
+- The 41 latest sinks (624 to 639 ps at SS) are select copies of
+  u_release_stage.g_bank[2] and registers of g_module[2].u_flit_writer's
+  held_west bank. The three of them whose paths were traced sit behind
+  clkbuf_leaf_82_core_clock, which net24617 feeds from the repeater
+  wire24617.
+- From wire24617's input to clkbuf_leaf_82's input the clock took 55.3 ps
+  at SS and 46.4 ps at FF on 5_3_fill, and 134.1 ps and 124.7 ps on
+  6_final: 79 ps more at both corners, so wire, not cell delay.
+- The ECO's clock driver sizing (eco_clock_slew) had taken wire24617 from
+  BUFx16f to BUFx24 (SLVT), and legalisation moved it by 0.8 um, so
+  net24617 was routed again. It runs through the congested release merge
+  field (one of the 49 overflow gcells names it), and its new route has
+  522 wire elements against 234, 75 of them on M6, where it had none.
+- The rerouted trunk and root nets made the tree about 8 ps later at SS
+  ahead of its branches (clkbuf_3_7_0_core_clock's input 190.7 to
+  198.7 ps).
+
+Sign-off and own checks of this final database (signoff run --record in a
+worktree at fd47c8d whose build folder links this top and
+module_receiver_route_4, and make own-checks, scan-shift-top,
+scan-func-check there):
+
+- passed: drc, lvs, grid, placement, power, crossings, corners and the
+  function checks; ir with a static drop of 1.66% on VDD and 1.47% on VSS
+  (1.69% and 1.48% without the ECO).
+- slack: setup -214.9 ps at SS (353 endpoints, worst from
+  g_module[0].u_rob_bank's SRAM read to the release register
+  dsp_block[515]) and -19.8 ps at TT (1 endpoint); hold
+  -54.5 ps at SS, -62.2 ps at TT and -66.1 ps at FF (214 endpoints), worst
+  into g_module[2].u_flit_writer's held_west bank behind the late branch;
+  output setup 1 of 980 bits by 82.9 ps (retx_seq[10]).
+- electrical: 30 slew pins at SS, 16 at TT and 12 at FF (54, 17 and 13
+  without the ECO), worst 0.482 ns at a merge gate of g_merge[2].
+- clocks: clock slew 75.2 ps at TT on 2 pins (246.3 ps on 7 without the
+  ECO); port skew 49.6 ps at SS on 16 of 943 port registers (49.2 ps on
+  103).
+- own checks: flat timing func setup -214.9 ps at SS, hold -54.5 ps at SS
+  and -66.1 ps at FF; shift hold -54.5 ps at SS and -94.4 ps at FF (2,043
+  endpoints); clock targets: core_clk insertion 639.1 ps at SS, skew
+  186.7 ps at SS and 161.3 ps at FF; cfg_clk to core_clk hold met at FF
+  (+1.9 ps; -13.7 ps without the ECO); Gray bus, rxclks, cfg_clk and the
+  targets pass. Scan shift: all 48 chains shift (34,420 flops, 1,091
+  cycles). Scan func check passes.
+
+Verdict: SIGNOFF OPEN salmon_gbx (not signed off), 26 passed, open slack,
+clocks and electrical, each under its signoff/pending row; routing, levels
+and goals pass (about 1 h 50 min at -j 12).
+
+The ECO's route thus mended slew, clock slew and the cfg_clk to core_clk
+hold, but setup and hold came out worse than without it, through the one
+rerouted branch. The database handed on stays the final one without the
+ECO, whose sign-off is the one recorded in runs/signoff.csv; this run's
+--record went to the worktree's copy and was not taken over.
+
 Next
 ----
 
-- The route of every signal net (8 threads: flow/common/setup.tcl sets
-  the count whatever make passes) read 22,310, 2,935, 1,917,
-  276, 53, 46, 43 and 30 violations after its passes, the last at the end
-  of the session, when it was stopped unfinished.
-- Finish the ECO with the route of every signal net (eco_reroute signals),
-  then the final stage and a full sign-off with --record. Its repair figures
-  above (skew 84.6 ps at SS and 88.7 ps at FF, setup -65.9 ps, hold met) are
-  measured on extracted parasitics ahead of that route; the route of the
-  signal nets may move setup by some tens of ps either way, and the clock
-  nets that the repair left alone keep their wires.
-- Where the ECO's route still ends with violations, read them on
-  6_1_eco_failed.odb: DRT-1231 twice at g_module[3].u_flit_writer's SE and
-  SI pins, and 681 violations that a second route of the nets named in them
-  gives back unchanged.
-- The DRT-1231 retry takes one pin a detailed route; the second run named
-  two in one message.
+- Keep the clock nets' wires through the ECO's route. The clock driver
+  sizing must leave alone a buffer whose output net is long (a repeater on
+  a branch such as wire24617), or such a net must be routed before the
+  signal nets, on its own global route, so that it takes no detour through
+  an overflowing field. The stage should then measure the core_clk sinks
+  again on the routed and extracted database and report any sink that
+  moved by more than a few ps from its repair figure.
+- The release merge field between x 300 and 370 um keeps 49 gcells of
+  overflow in the ECO's global route, where the route stage had 61; that
+  is where the rerouted branch went astray.
+- Shift hold in flat timing: take each rxclk mux's scan input from its
+  partition's own core_clk branch (Shift hold in flat timing, above).
 - The stages of top_route_9 (build folder build7) were made with the func
   constraints of fb3796f, before the scan inputs' false path of d1cce22, and
-  the running ECO with the ECO files of fe4ebb7. A checkout of main names
-  the newer constraints in every stage digest from placement on, so reusing
-  that build takes a worktree at fb3796f with the ECO files of fe4ebb7;
-  otherwise make rebuilds the top from placement.
+  its ECO runs used the ECO files of fe4ebb7 and then fd47c8d's
+  flow/common/eco.tcl. A checkout of main names the newer constraints in
+  every stage digest from placement on, so reusing that build takes a
+  worktree at fb3796f with those ECO files; otherwise make rebuilds the top
+  from placement.

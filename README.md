@@ -16,7 +16,7 @@ The partition `module_receiver` is signed off: module_receiver_route_4 gives SIG
 
 Its best layout is top_route_9 (runs/top_route_9.rst): top_route_8's placement, with the read bus gates spread over the SRAM band, routed in detail with no violation on module_receiver_route_4 (1 h 49 min on 8 threads). The database signed off is that routed top without the ECO. The full sign-off run on it (recorded in runs/signoff.csv) passes drc, lvs, grid, routing, placement, power, levels, goals and the function checks, and ir with a static drop of 1.69% on VDD and 1.48% on VSS against the top's 2.0%; it fails on setup (-150.5 ps at SS, -261.7 ps on top_route_7), hold (-58.6 ps at FF, -84.0 ps), slew (54 pins at SS, 103), output setup (13 of 980 bits by up to 10.1 ps) and the clock checks (clock slew 246.3 ps at TT at one bank select copy, port skew 49.2 ps at SS against 44.4 ps), each listed in [signoff/pending](signoff/pending), and on crossings, which took the scan inputs for asynchronous once the func constraints timed no setup from them; the entry that lists them came after the run, and `signoff run --only crossings` passes with it on the same layout. The func constraints now time no setup from the scan inputs, which sign-off lists as a crossing and `make scan-func-check` proves on the final netlists.
 
-The cause that is left is the core_clk tree on the routed top: each fresh global route with overflow lays the clock nets anew among the signal detours and moves the leaves by up to 90 ps, so that a balance or a hold repair made on one route does not hold on the next (skew 166.9 ps at SS routed; runs/top_cts_3.rst was the fourth balance that did not hold). The ECO stage now balances the leaves on the routed top's extracted parasitics, where the untouched clock nets keep their wires, by trimming and lengthening the delay chains, with useful skew at failing endpoints (specification, Clock trees). On top_route_9 its repair gave core_clk sinks at 452.1 to 536.7 ps at SS and 285.4 to 374.1 ps at FF, within the 100 ps skew and the 595 ps insertion, setup -65.9 ps at SS (-150.5 ps routed) and hold met at SS and FF, before its route. Routing only the changed nets stalled at 681 violations, so the stage now routes every signal net again and keeps the untouched clock wires; that route has not ended, so none of these ECO figures is measured on a routed database yet.
+The cause that is left is the core_clk tree on the routed top: each fresh global route with overflow lays the clock nets anew among the signal detours and moves the leaves by up to 90 ps, so that a balance or a hold repair made on one route does not hold on the next (skew 166.9 ps at SS routed; runs/top_cts_3.rst was the fourth balance that did not hold). The ECO stage now balances the leaves on the routed top's extracted parasitics, where the untouched clock nets keep their wires, by trimming and lengthening the delay chains, with useful skew at failing endpoints (specification, Clock trees). On top_route_9 its repair gave core_clk sinks at 452.1 to 536.7 ps at SS and 285.4 to 374.1 ps at FF, within the 100 ps skew and the 595 ps insertion, setup -65.9 ps at SS (-150.5 ps routed) and hold met at SS and FF, before its route. Routing only the changed nets stalled at 681 violations, so the stage now routes every signal net again, with the root and trunk clock nets, and keeps the other clock wires. That route ended clean (2 h 06 min on 8 threads), but the clock driver sizing had resized one repeater on a long branch, whose net was routed again through the overflowing release merge field and came out 79 ps slower. The final stage then read core_clk skew 185.7 ps at SS, setup -214.9 ps at SS and hold -66.1 ps at FF, with slew (30 pins at SS) and clock slew (75.2 ps) better than without the ECO. The database handed on therefore stays the final one without the ECO; the ECO run's sign-off and own checks are in runs/top_route_9.rst. In shift, flat timing also misses hold inside the partitions, since each partition's two clock pins take scan_clk by separate paths (design review F7).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ The cause that is left is the core_clk tree on the routed top: each fresh global
 | Channels between partitions | at most 12 um | 10.152 um | top_place_3 |
 | Top global route | no overflow over the SRAM band | 65 gcells (M6 53) with the read bus gates spread (144 on top_route_7), 61 after the hold buffers; routed in detail with no violation; open | top_route_8, top_route_9 |
 | rxclk insertion and skew | 350 ps, 80 ps | at most 270.3 ps, 49.7 ps skew at SS | own check clock_targets on top_route_9 |
-| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | routed and extracted: 603.8 ps at SS (551.2 on top_route_7); skew 166.9 ps at SS and 149.3 ps at FF with the SRAM clock pins; open | own check clock_targets on top_route_9 |
+| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | routed and extracted: 603.8 ps at SS (551.2 on top_route_7); skew 166.9 ps at SS and 149.3 ps at FF with the SRAM clock pins (639.1 ps and 186.7 ps at SS after the ECO's route); open | own check clock_targets on top_route_9 |
 | cfg_clk insertion | 350 ps | 339.3 ps mean, routed | own check clock_targets on top_route_9 |
 | SLVT share | at most 25% of cells | 4.1% partition, 15.8% top | own check targets, module_receiver_route_4, top_route_9 |
 | Gray-bus spread and flight | 120 ps, 800 ps | all four instances at the top: at most 28.0 ps and 188.2 ps at SS and FF | make gray-bus-report on top_route_9 (doc/salmon_gbx.gray_bus.txt) |

@@ -207,11 +207,25 @@ proc eco_setup_flavours {rounds max_share} {
 # BUFx8) whose loads lie far apart, against the 60 ps clock slew at TT.
 # Each round gives the buffer that drives a clock net with a load pin over
 # limit ps at the first corner the next larger size of the ladder, in its
-# own flavour. Returns the number of buffers resized.
-proc eco_clock_slew {limit rounds} {
+# own flavour. The buffers named in held keep their size. A size outside the
+# ladder takes the first ladder size with more drive: the ladder had no
+# BUFx12f, which then counted as its first step, and three BUFx12f
+# repeaters of top_route_9 went down to BUFx6f before they came back to
+# BUFx12. Returns the number of buffers resized.
+# a buffer size's drive for ordering: BUFx12 is 12, BUFx12f 12.5
+proc eco_buffer_drive {size} {
+  regexp {^BUFx([0-9]+)(f?)$} $size -> drive fast
+  return [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}]
+}
+
+proc eco_clock_slew {limit rounds {held {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set ladder {BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
+  set ladder {BUFx4 BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f BUFx24}
+  set keep [dict create]
+  foreach name $held {
+    dict set keep $name 1
+  }
   set resized 0
   for {set round 1} {$round <= $rounds} {incr round} {
     sta::worst_slack_cmd max
@@ -225,6 +239,9 @@ proc eco_clock_slew {limit rounds} {
         continue
       }
       set inst [$driver getInst]
+      if {[dict exists $keep [$inst getName]]} {
+        continue
+      }
       if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size flavour]} {
         continue
       }
@@ -243,14 +260,18 @@ proc eco_clock_slew {limit rounds} {
     set taken 0
     dict for {name entry} $drivers {
       lassign $entry inst size flavour
-      set step [lsearch $ladder $size]
-      if {$step < 0} {
-        set step 0
+      # the next size up: the first size of the ladder with more drive
+      set next ""
+      foreach candidate $ladder {
+        if {[eco_buffer_drive $candidate] > [eco_buffer_drive $size]} {
+          set next $candidate
+          break
+        }
       }
-      if {$step + 1 >= [llength $ladder]} {
+      if {$next eq ""} {
         continue
       }
-      set master [$db findMaster "[lindex $ladder [expr {$step + 1}]]_ASAP7_75t_$flavour"]
+      set master [$db findMaster "${next}_ASAP7_75t_$flavour"]
       if {$master ne "NULL"} {
         $inst swapMaster $master
         incr taken

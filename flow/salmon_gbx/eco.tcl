@@ -35,7 +35,22 @@ eco_begin
 eco_report 6_1_eco_input
 eco_local_ties 20
 repair_design -slew_margin 20
-eco_clock_slew 75 3
+# The buffers between the clock roots and the partitions' clock pins keep
+# their size: the shift stage aligned each partition's core_clk pin with its
+# rxclk pin, and the sizing had resized wire24630 on partition 0's core_clk
+# branch in top_route_9's ECO.
+set partition_paths {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "module_receiver"} {
+    foreach pin {core_clk rxclk} {
+      foreach buffer [eco_clock_path [$inst findITerm $pin]] {
+        lappend partition_paths [$buffer getName]
+      }
+    }
+  }
+}
+puts "eco: [llength $partition_paths] buffers on the partitions' clock paths keep their size"
+eco_clock_slew 75 3 $partition_paths
 
 # The window is 88 ps wide at SS and FF, 12 ps inside the 100 ps skew of
 # the clock targets, for the route of the changed nets, and ends at 575 ps,

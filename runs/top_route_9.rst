@@ -429,6 +429,13 @@ Next
   an overflowing field. The stage should then measure the core_clk sinks
   again on the routed and extracted database and report any sink that
   moved by more than a few ps from its repair figure.
+- Done since, at 9c62d27: the clock driver sizing leaves the 33 buffers on
+  the partitions' clock paths alone (it had resized wire24630 on partition
+  0's core_clk branch), and a size outside its ladder steps up to the next
+  larger size (the ladder lacked BUFx12f, which counted as its first step,
+  so three BUFx12f repeaters went down to BUFx6f first). A probe of the step
+  alone on 5_3_fill with its SPEF ran clean and resized 14, 6 and 3 buffers
+  in its rounds, wire24617 still among them; not yet run in an ECO.
 - The release merge field between x 300 and 370 um keeps 49 gcells of
   overflow in the ECO's global route, where the route stage had 61; that
   is where the rerouted branch went astray.

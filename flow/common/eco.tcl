@@ -286,10 +286,157 @@ proc eco_clock_slew {limit rounds {held {}}} {
   return $resized
 }
 
-# Records each cell's master and each net's pins and takes the fillers out.
-proc eco_begin {} {
-  global eco_masters eco_pins
+# The clock nets' guides of the route stage, kept for eco_keep_clock_guides:
+# each clock net's guides and the clock net of each of its pins.
+proc eco_record_clock_guides {} {
+  global eco_old_guides eco_pin_clock_net
+  set eco_old_guides [dict create]
+  set eco_pin_clock_net [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set eco_old_guides [$net getName] $guides
+    foreach iterm [$net getITerms] {
+      dict set eco_pin_clock_net [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  puts "eco: guides of [dict size $eco_old_guides] clock nets recorded"
+}
+
+# Gives each touched net whose pins stood on clock nets the route stage's
+# guides of those clock nets, in place of the ECO's global route. In the
+# ECO of top_route_9 the clock driver sizing resized the repeater wire24617,
+# legalisation moved it 0.8 um, and the new global route took its net
+# through the overflowing release merge field: the net came out 79 ps
+# slower at both corners and core_clk skew went from 84.6 to 185.7 ps at
+# SS. The balance of the ECO is computed on the routed clock wires, so its
+# nets keep their corridors. A net split or joined by the balance takes the
+# guides of every clock net that its pins stood on. A standard cell pin
+# outside those guides on M1 (a resized or moved cell, a new buffer) takes
+# a bridge: the box from its gcell to the gcell of the nearest guide, on
+# every layer from M1 to that guide's layer. A net with a pin more than
+# reach um from every such guide keeps the new global route. Returns the
+# number of nets that keep the route stage's guides.
+proc eco_keep_clock_guides {touched reach} {
+  global eco_old_guides eco_pin_clock_net
   set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set origin_x [lindex $grid_x 0]
+  set origin_y [lindex $grid_y 0]
+  set pitch_x [expr {[lindex $grid_x 1] - $origin_x}]
+  set pitch_y [expr {[lindex $grid_y 1] - $origin_y}]
+  set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getRoutingLevel] > 0} {
+      dict set layers [$layer getRoutingLevel] $layer
+    }
+  }
+  set kept 0
+  set fresh 0
+  set bridges 0
+  dict for {name net} $touched {
+    set old {}
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $eco_pin_clock_net $pin]} {
+        lappend old [dict get $eco_pin_clock_net $pin]
+      }
+    }
+    set guides {}
+    foreach old_net [lsort -unique $old] {
+      lappend guides {*}[dict get $eco_old_guides $old_net]
+    }
+    if {$guides eq ""} {
+      continue
+    }
+    set extra {}
+    set near 1
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      set best -1
+      set nearest {}
+      set covered 0
+      foreach guide $guides {
+        lassign $guide layer - gx1 gy1 gx2 gy2
+        set dx [expr {max(0, $gx1 - $x2, $x1 - $gx2)}]
+        set dy [expr {max(0, $gy1 - $y2, $y1 - $gy2)}]
+        if {$dx + $dy == 0 && [$layer getRoutingLevel] == 1} {
+          set covered 1
+          break
+        }
+        if {$best < 0 || $dx + $dy < $best} {
+          set best [expr {$dx + $dy}]
+          set nearest $guide
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      if {$best < 0 || $best > $reach} {
+        set near 0
+        break
+      }
+      # the bridge's box spans the pin's gcell and the nearest point's gcell
+      lassign $nearest layer - gx1 gy1 gx2 gy2
+      set cx [expr {($x1 + $x2) / 2}]
+      set cy [expr {($y1 + $y2) / 2}]
+      set px [expr {min(max($cx, $gx1), $gx2 - 1)}]
+      set py [expr {min(max($cy, $gy1), $gy2 - 1)}]
+      set bx1 [expr {$origin_x + (min($cx, $px) - $origin_x) / $pitch_x * $pitch_x}]
+      set by1 [expr {$origin_y + (min($cy, $py) - $origin_y) / $pitch_y * $pitch_y}]
+      set bx2 [expr {$origin_x + ((max($cx, $px) - $origin_x) / $pitch_x + 1) * $pitch_x}]
+      set by2 [expr {$origin_y + ((max($cy, $py) - $origin_y) / $pitch_y + 1) * $pitch_y}]
+      for {set level 1} {$level <= [$layer getRoutingLevel]} {incr level} {
+        set bridge_layer [dict get $layers $level]
+        lappend extra [list $bridge_layer $bridge_layer $bx1 $by1 $bx2 $by2 0 0 [expr {$level == 1}]]
+      }
+      incr bridges
+    }
+    if {!$near} {
+      incr fresh
+      continue
+    }
+    $net clearGuides
+    foreach guide [concat $guides $extra] {
+      lassign $guide layer via_layer gx1 gy1 gx2 gy2 congested jumper term
+      set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $gx1 $gy1 $gx2 $gy2] $congested]
+      $created setIsJumper $jumper
+      $created setIsConnectedToTerm $term
+    }
+    incr kept
+  }
+  puts "eco: $kept nets keep the route stage's clock guides ($bridges pin bridges), $fresh with a pin beyond reach take the new route's"
+  return $kept
+}
+
+# Records each cell's master and each net's pins and takes the fillers out.
+# With eco_clock_guides set, it also records the route stage's guides of
+# the clock nets (eco_record_clock_guides).
+proc eco_begin {} {
+  global eco_masters eco_pins eco_clock_guides
+  set block [ord::get_db_block]
+  if {[info exists eco_clock_guides] && $eco_clock_guides} {
+    eco_record_clock_guides
+  }
   remove_fillers
   set eco_masters [dict create]
   foreach inst [$block getInsts] {
@@ -430,6 +577,13 @@ proc eco_finish {stage route} {
       $net clearGuides
     }
   }
+  # With eco_clock_guides set, the touched clock nets take the route
+  # stage's guides, here and after each incremental global route below.
+  global eco_clock_guides
+  set keep_guides [expr {[info exists eco_clock_guides] && $eco_clock_guides}]
+  if {$keep_guides} {
+    eco_keep_clock_guides $touched 10
+  }
 
   # The route stage lays the pin access of the clock nets at the plain
   # spacing, but the router, reading those wires back, holds them to the
@@ -497,6 +651,9 @@ proc eco_finish {stage route} {
         $net clearGuides
       }
     }
+    if {$keep_guides} {
+      eco_keep_clock_guides $touched 10
+    }
   }
   # Violations that the router leaves: the nets named in them and the
   # touched nets left without wires lose their wires, take guides of their
@@ -545,6 +702,9 @@ proc eco_finish {stage route} {
       if {![dict exists $touched [$net getName]]} {
         $net clearGuides
       }
+    }
+    if {$keep_guides} {
+      eco_keep_clock_guides $touched 10
     }
     detailed_route \
       -output_drc $build_dir/reports/${stage}_drc.rpt \

@@ -31,6 +31,10 @@ foreach corner {slow fast} {
 # sizing and buffering is left to the global route stage: here it stopped
 # with a segmentation fault in the global router's callback on its first
 # resize.
+# The clock nets that the repair touches are routed again in the route
+# stage's corridors (eco_keep_clock_guides in flow/common/eco.tcl), so that
+# the balance computed here on their routed wires holds after the route.
+set eco_clock_guides 1
 eco_begin
 eco_report 6_1_eco_input
 eco_local_ties 20

@@ -9,8 +9,10 @@
 # failing endpoint, the worst path's wire (driver output to load input) that
 # takes more than min_wire ps gets one repeater ahead of that load, half way
 # from the driver to the load on a point that lies on no macro or partition
-# (eco_repeater_point). The new net's parasitics are unknown until the route, so the
-# repeaters' gain is judged on the extracted database that follows.
+# (eco_repeater_point), else on the point of the routed wire, off the
+# macros, that splits the run most evenly (eco_route_point). The new net's
+# parasitics are unknown until the route, so the repeaters' gain is judged
+# on the extracted database that follows.
 # Returns the number of repeaters.
 
 # A point half way along the wire from (x1, y1) to (x2, y2) that lies on no
@@ -57,6 +59,81 @@ proc eco_repeater_point {x1 y1 x2 y2 macros} {
   return ""
 }
 
+# A point on the net's routed wire, off every macro, that splits the
+# wire's run from (x1, y1) to (x2, y2) most evenly: the wire's segments are
+# sampled every step DBU, and a sample counts where the two Manhattan
+# distances from it add up to at most 1.25 times the direct one, so that it
+# lies on the run between the two pins rather than on a branch to another
+# load; "" where no sample qualifies. On the ECO of top_route_9, 21 of the
+# 28 long wires found had the straight line's and both L-shapes' points on
+# an SRAM, while their routes cross the channels between the banks.
+proc eco_route_point {net x1 y1 x2 y2 macros step} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set direct [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set best ""
+  set best_split -1
+  foreach {layer sx1 sy1 sx2 sy2} [eco_wire_segments $wire] {
+    set length [expr {max(abs($sx2 - $sx1), abs($sy2 - $sy1))}]
+    set count [expr {max(1, $length / $step)}]
+    for {set i 0} {$i <= $count} {incr i} {
+      set x [expr {$sx1 + ($sx2 - $sx1) * $i / $count}]
+      set y [expr {$sy1 + ($sy2 - $sy1) * $i / $count}]
+      set from [expr {abs($x - $x1) + abs($y - $y1)}]
+      set to [expr {abs($x2 - $x) + abs($y2 - $y)}]
+      if {$from + $to > 1.25 * $direct} continue
+      set split [expr {abs($from - $to)}]
+      if {$best_split >= 0 && $split >= $best_split} continue
+      set inside 0
+      foreach box $macros {
+        lassign $box bx1 by1 bx2 by2
+        if {$x >= $bx1 && $x <= $bx2 && $y >= $by1 && $y <= $by2} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        set best [list $x $y]
+        set best_split $split
+      }
+    }
+  }
+  return $best
+}
+
+# the centre lines of a wire's segments, as a flat list of layer name and
+# end points, from its path shapes (vias left out)
+proc eco_wire_segments {wire} {
+  set segments {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} continue
+      set bx1 [$shape xMin]
+      set by1 [$shape yMin]
+      set bx2 [$shape xMax]
+      set by2 [$shape yMax]
+      if {$bx2 - $bx1 >= $by2 - $by1} {
+        set cy [expr {($by1 + $by2) / 2}]
+        lappend segments [[$shape getTechLayer] getName] $bx1 $cy $bx2 $cy
+      } else {
+        set cx [expr {($bx1 + $bx2) / 2}]
+        lappend segments [[$shape getTechLayer] getName] $cx $by1 $cx $by2
+      }
+    }
+  }
+  $iterator -delete
+  $path -delete
+  $path_shape -delete
+  return $segments
+}
+
 proc eco_setup_repeaters {min_wire cell max_count} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -70,6 +147,7 @@ proc eco_setup_repeaters {min_wire cell max_count} {
   set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
   set loads [dict create]
   set on_macro 0
+  set on_route 0
   foreach path $paths {
     set previous ""
     set previous_arrival 0.0
@@ -97,6 +175,12 @@ proc eco_setup_repeaters {min_wire cell max_count} {
         set y2 [expr {([$to yMin] + [$to yMax]) / 2}]
         set point [eco_repeater_point $x1 $y1 $x2 $y2 $macros]
         if {$point eq ""} {
+          set point [eco_route_point [$iterm getNet] $x1 $y1 $x2 $y2 $macros [expr {2 * $dbu}]]
+          if {$point ne ""} {
+            incr on_route
+          }
+        }
+        if {$point eq ""} {
           incr on_macro
         } else {
           dict set loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [list $iterm {*}$point]
@@ -115,6 +199,6 @@ proc eco_setup_repeaters {min_wire cell max_count} {
       -buffer_name eco_repeater_$added -net_name eco_repeater_net_$added
     incr added
   }
-  puts "eco: $added repeaters on long wires of failing paths ([dict size $loads] found, $on_macro with every candidate point on a macro)"
+  puts "eco: $added repeaters on long wires of failing paths ([dict size $loads] found, $on_route of them on the routed wire, $on_macro with every candidate point on a macro)"
   return $added
 }

@@ -345,11 +345,12 @@ proc eco_clock_balance {width latest steps rounds} {
   return [list $removed $added $swapped]
 }
 
-# the worst setup slack of the paths that a register captures
+# the worst setup slack of the paths that a register or SRAM captures (the
+# SRAM's clock pin is clk)
 proc eco_capture_slack {inst} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
+    if {[$iterm isInputSignal] && [string toupper [[$iterm getMTerm] getName]] ne "CLK" && [$iterm getNet] ne "NULL"} {
       set slack [get_property [eco_clock_pin $iterm] slack_max]
       if {$slack ne "" && $slack < $worst} {
         set worst $slack
@@ -414,11 +415,16 @@ proc eco_clock_useful_skew {width latest steps rounds} {
       dict lappend loads [[$clock_pin getNet] getName] $clock_pin
     }
 
-    # The launch side: a register that starts a failing path loses the
-    # deepest chain buffer on its clock path where every sink below that
-    # buffer stays inside the window without it, no macro is among them,
+    # The launch side: a register or SRAM that starts a failing path loses
+    # the deepest chain buffer on its clock path where every sink below that
+    # buffer stays inside the window without it, no partition is among them,
     # none takes a buffer above, and the paths that they capture keep the
-    # buffer's delay as slack.
+    # buffer's delay as slack. After the ECO's repair on top_route_9 the
+    # worst setup path (-65.9 ps at SS) ran from bank 0's SRAM read through
+    # the merge chain to the output register, with the SRAM's clock pin at
+    # 508.2 ps behind four chain buffers, 56 ps above the window's floor,
+    # so an SRAM's chain is trimmed as a register's is. The partitions' pins
+    # keep their paths, which the shift stage aligned.
     set captured [dict create]
     dict for {net pins} $loads {
       foreach pin $pins {
@@ -434,7 +440,7 @@ proc eco_clock_useful_skew {width latest steps rounds} {
       dict set paths $name $path
       foreach inst $path {
         dict lappend members [$inst getName] $name
-        if {[[[$sink getInst] getMaster] isBlock]} {
+        if {[[[$sink getInst] getMaster] getName] eq "module_receiver"} {
           dict set held [$inst getName] 1
         }
       }
@@ -442,7 +448,7 @@ proc eco_clock_useful_skew {width latest steps rounds} {
     set block [ord::get_db_block]
     set to_remove [dict create]
     dict for {name inst} $starting {
-      if {![dict exists $times $name] || [[$inst getMaster] isBlock] || [dict exists $captured $name]} continue
+      if {![dict exists $times $name] || [[$inst getMaster] getName] eq "module_receiver" || [dict exists $captured $name]} continue
       foreach chain [dict get $paths $name] {
         if {![eco_chain_buffer $chain]} continue
         set key [$chain getName]

@@ -43,20 +43,22 @@ proc eco_repeater_point {x1 y1 x2 y2 macros} {
     }
   }
   foreach point $points {
-    lassign $point x y
-    set inside 0
-    foreach box $macros {
-      lassign $box bx1 by1 bx2 by2
-      if {$x >= $bx1 && $x <= $bx2 && $y >= $by1 && $y <= $by2} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
+    if {![eco_on_macro {*}$point $macros]} {
       return $point
     }
   }
   return ""
+}
+
+# whether the point lies on one of the macros' boxes
+proc eco_on_macro {x y macros} {
+  foreach box $macros {
+    lassign $box bx1 by1 bx2 by2
+    if {$x >= $bx1 && $x <= $bx2 && $y >= $by1 && $y <= $by2} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # A point on the net's routed wire, off every macro, that splits the
@@ -86,15 +88,7 @@ proc eco_route_point {net x1 y1 x2 y2 macros step} {
       if {$from + $to > 1.25 * $direct} continue
       set split [expr {abs($from - $to)}]
       if {$best_split >= 0 && $split >= $best_split} continue
-      set inside 0
-      foreach box $macros {
-        lassign $box bx1 by1 bx2 by2
-        if {$x >= $bx1 && $x <= $bx2 && $y >= $by1 && $y <= $by2} {
-          set inside 1
-          break
-        }
-      }
-      if {!$inside} {
+      if {![eco_on_macro $x $y $macros]} {
         set best [list $x $y]
         set best_split $split
       }

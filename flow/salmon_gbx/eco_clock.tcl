@@ -34,11 +34,13 @@ proc eco_clock_sinks {} {
     dict set inner $corner [partition_insertion $view]
   }
   set sinks [dict create]
+  set ::eco_clock_partitions {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {$name eq "module_receiver"} {
       dict set sinks [$inst getName] [list [$inst findITerm core_clk] $inner]
+      lappend ::eco_clock_partitions [$inst getName]
     } elseif {$name eq "fakeram7_64x256"} {
       dict set sinks [$inst getName] [list [$inst findITerm clk] {}]
     } elseif {![$master isBlock] && ![string match ICG* $name] && [$inst findITerm CLK] ne "NULL"} {
@@ -114,18 +116,49 @@ proc eco_clock_times {sinks} {
 }
 
 # the window [low, low + width] at one corner that holds the most sinks and
-# ends by latest
+# ends by latest, among the windows that hold the partitions' flops
+# (eco_clock_partitions): nothing on a partition's path changes, so a window
+# that left a partition out would leave its flops outside for good. On the
+# routed top of top_route_10 the window that held the most sinks, 421.8 to
+# 509.8 ps at SS, left u_receiver_0's latest flops at 534.1 ps, and the
+# balance ended at 112.3 ps of spread. Where the partitions' flops span more
+# than the width, the window ends at their latest.
 proc eco_clock_window {times corner width latest} {
   set lows [lsort -real [lmap {name t} $times {lindex [dict get $t $corner] 0}]]
-  set best_low [expr {$latest - $width}]
+  set held_low 1e9
+  set held_high -1e9
+  if {[info exists ::eco_clock_partitions]} {
+    foreach name $::eco_clock_partitions {
+      if {[dict exists $times $name $corner]} {
+        lassign [dict get $times $name $corner] early late
+        set held_low [expr {min($held_low, $early)}]
+        set held_high [expr {max($held_high, $late)}]
+      }
+    }
+  }
+  # the window's start lies between these bounds
+  set start_low -1e9
+  set start_high [expr {$latest - $width}]
+  if {$held_high > $held_low} {
+    set start_low [expr {$held_high - $width}]
+    set start_high [expr {min($start_high, max($held_low, $start_low))}]
+  }
+  set best_low [expr {max($start_low, min($start_high, $latest - $width))}]
   set best_count -1
+  set count [llength $lows]
+  # the lower ends sorted, and the window that starts at each of them or at
+  # the lowest start allowed
+  set starts [lsort -real -unique [concat $lows [list $start_low]]]
   set first 0
   set last 0
-  set count [llength $lows]
-  # the lower ends sorted, the window that starts at each of them
-  for {set first 0} {$first < $count} {incr first} {
-    set start [lindex $lows $first]
-    if {$start + $width > $latest} break
+  foreach start $starts {
+    if {$start < $start_low || $start > $start_high} continue
+    while {$first < $count && [lindex $lows $first] < $start} {
+      incr first
+    }
+    if {$last < $first} {
+      set last $first
+    }
     while {$last < $count && [lindex $lows $last] <= $start + $width} {
       incr last
     }
@@ -248,6 +281,7 @@ proc eco_clock_balance {width latest steps rounds} {
     set to_insert [dict create]
     set late_count 0
     set early_count 0
+    set early_kept 0
     set unresolved {}
     set to_swap [dict create]
     dict for {name t} $times {
@@ -291,6 +325,18 @@ proc eco_clock_balance {width latest steps rounds} {
         }
       } elseif {$early_sink} {
         incr early_count
+        # An early register or SRAM that starts a failing setup path stays
+        # early, since a buffer would cost that path its delay. On the
+        # routed top of top_route_10 the balance gave bank 0's west upper
+        # SRAM two delay buffers (its clock at 469.7 ps at SS after them),
+        # and its read to the release register became the worst path
+        # (-106.5 ps at SS).
+        set sink_inst [[lindex [dict get $sinks $name] 0] getInst]
+        if {[[$sink_inst getMaster] getName] ne "module_receiver"
+            && [eco_launch_slack $sink_inst] < [dict get $steps $first] + 5.0} {
+          incr early_kept
+          continue
+        }
         set found 0
         foreach inst [dict get $paths $name] {
           if {[dict exists $held [$inst getName]]
@@ -320,8 +366,8 @@ proc eco_clock_balance {width latest steps rounds} {
     dict for {corner window} $windows {
       lappend summary [format "%s %.1f to %.1f ps" $corner {*}$window]
     }
-    puts [format "eco: clock round %d, windows %s, %d late and %d early sinks, %d chain buffers out, %d buffers in, %d buffers to the fastest flavour" \
-      $round [join $summary ", "] $late_count $early_count [dict size $to_remove] [dict size $to_insert] [dict size $to_swap]]
+    puts [format "eco: clock round %d, windows %s, %d late and %d early sinks (%d of them left early for their failing paths), %d chain buffers out, %d buffers in, %d buffers to the fastest flavour" \
+      $round [join $summary ", "] $late_count $early_count $early_kept [dict size $to_remove] [dict size $to_insert] [dict size $to_swap]]
     foreach line [lrange $unresolved 0 7] {
       puts "eco: clock late sink $line"
     }
@@ -352,6 +398,20 @@ proc eco_capture_slack {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [string toupper [[$iterm getMTerm] getName]] ne "CLK" && [$iterm getNet] ne "NULL"} {
       set slack [get_property [eco_clock_pin $iterm] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# the worst setup slack of the paths that a register or SRAM launches
+proc eco_launch_slack {inst} {
+  set worst 1e9
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      set slack [get_property [eco_clock_pin $output] slack_max]
       if {$slack ne "" && $slack < $worst} {
         set worst $slack
       }
@@ -400,17 +460,7 @@ proc eco_clock_useful_skew {width latest steps rounds} {
       if {![dict exists $times $name] || [[$inst getMaster] isBlock]} continue
       incr endpoints
       if {![eco_clock_all [dict get $times $name] $windows $steps {$b + $step <= $high}]} continue
-      # the worst setup slack of the paths that the register launches
-      set launch_slack 1e9
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set slack [get_property [eco_clock_pin $output] slack_max]
-          if {$slack ne "" && $slack < $launch_slack} {
-            set launch_slack $slack
-          }
-        }
-      }
-      if {$launch_slack < $first_step + 5.0} continue
+      if {[eco_launch_slack $inst] < $first_step + 5.0} continue
       set clock_pin [$inst findITerm CLK]
       dict lappend loads [[$clock_pin getNet] getName] $clock_pin
     }

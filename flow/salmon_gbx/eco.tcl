@@ -66,7 +66,12 @@ lassign [eco_clock_balance 88 575 {slow 22.0 fast 14.0} 6] removed added swapped
 puts "eco: clock balance, $removed chain buffers out, $added buffers in, $swapped to the fastest flavour"
 eco_clock_useful_skew 88 575 {slow 30.0 fast 19.0} 3
 
-eco_setup_repeaters 80 BUFx12f_ASAP7_75t_L 200
+# A wire of 60 ps or more on a failing path takes a repeater: in a probe of
+# this repair on top_route_10's routed top, the two worst paths (-34.2 and
+# -32.8 ps at SS, bank 0's SRAM read to the release register) each ended in
+# a 78 ps wire from the last merge buffer to the register, below the 80 ps
+# taken before.
+eco_setup_repeaters 60 BUFx12f_ASAP7_75t_L 200
 eco_setup_flavours 4 0.22
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 

@@ -439,6 +439,14 @@ Next
 - The release merge field between x 300 and 370 um keeps 49 gcells of
   overflow in the ECO's global route, where the route stage had 61; that
   is where the rerouted branch went astray.
+- Done since, at 0eefbfd: the ECO keeps the route stage's guides for every
+  clock net that it touches (eco_keep_clock_guides in flow/common/eco.tcl),
+  with a bridge from each moved or new pin to the nearest guide. A probe on
+  5_3_fill that resized wire24617 to BUFx24 alone ran the step (2 nets kept
+  their guides, with 2 bridges) and its detailed route without a guide
+  error; it was stopped in its first pass, to free the memory for the next
+  route, so it gave no delay. The step's first full run is top_route_10's
+  ECO.
 - Shift hold in flat timing: take each rxclk mux's scan input from its
   partition's own core_clk branch (Shift hold in flat timing, above).
 - The stages of top_route_9 (build folder build7) were made with the func

@@ -307,3 +307,19 @@ once global and detailed routing have run.
      - 61 (M6 49, M4 12)
      - 0 router, 0 deck
      - 108,741.9 die
+   * - module_receiver_route_5
+     - the release run's partition (make signoff from a clean clone): through final, GDS and routed views, its figures those of module_receiver_route_4, routed slow view the same file; hand-off views written
+     - +157.3 (final, SS)
+     - 0
+     - +12.9 FF (final)
+     - 0
+     - 0 router
+     - 4,669.4 (global route)
+   * - top_route_10
+     - the release run's top on module_receiver_route_5: global route overflow 119, skew 188.7 ps; routed in detail with no violation in 2 h 38 min (first two passes slowed by probes); the ECO's first run stopped in its global route (window without u_receiver_0's flops, spread 112.3 ps, setup -106.5 ps after the repair); with the window and early-launcher fixes and repeaters from 60 ps its repair gave setup -18.5 ps and hold met ahead of its route (spread 138.5 ps at SS)
+     - -194.5 (route stage's fresh route, SS)
+     - -17,878
+     - -40.4 FF (route stage)
+     - 119 (M6 85)
+     - 0 router
+     - 58,341.9 (ECO input)

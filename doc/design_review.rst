@@ -241,7 +241,7 @@ The routed tops (top_route_3 to top_route_9) brought findings that the plan had 
    * - F6
      - Each fresh global route with overflow lays the core_clk nets anew, so the leaves move by up to 90 ps from one route to the next, and a balance or hold repair made on one route does not hold on the next. Balancing on the routed top's extracted parasitics, where the clock nets that the ECO leaves alone keep their wires, removes the dependence. The ECO stage now trims and lengthens the leaves' delay chains there, with useful skew at failing setup endpoints (specification, Clock trees).
      - top_route_9: core_clk skew 166.9 ps at SS routed, insertion 603.8 ps; top_cts_3: 76.7 ps after the balance, 142.3 ps after the next global route
-     - Built and routed once, not met. The ECO's repair on top_route_9 gave 84.6 ps at SS and 88.7 ps at FF on extracted parasitics ahead of its route. Its route of every signal net ended clean, but the final stage read 185.7 ps at SS and 159.8 ps at FF: the clock driver sizing had resized a repeater on a long branch (wire24617), whose net was then routed again through the congested release merge field and came out 79 ps slower at both corners (runs/top_route_9.rst, ECO with every signal net routed again)
+     - Built and routed once, not met. The ECO's repair on top_route_9 gave 84.6 ps at SS and 88.7 ps at FF on extracted parasitics ahead of its route. Its route of every signal net ended clean, but the final stage read 185.7 ps at SS and 159.8 ps at FF: the clock driver sizing had resized a repeater on a long branch (wire24617), whose net was then routed again through the congested release merge field and came out 79 ps slower at both corners (runs/top_route_9.rst, ECO with every signal net routed again). Since 0eefbfd the clock nets that the ECO touches keep the route stage's guides; on top_route_10 the latest registers still came 44 ps later through the ECO's route (runs/top_route_10.rst)
    * - F7
      - In shift each partition's rxclk and core_clk pins take scan_clk through different clock muxes and separate lines from the scan_clk port, so they share only the port buffer and one AND gate. The shift stage aligned their mean arrivals within 15 ps at SS on placement estimates. On the routed top the rxclk pin stood 14.5 to 70 ps ahead at SS and 50 to 96 ps at FF, and the 5% derating on 400 to 650 ps of unshared path on each side alone exceeds the 41 ps data path at FF from the write pointer's Gray register to the first synchronizer stage. Fix, not yet built: take each rxclk mux's scan input from the partition's own core_clk branch at the partition, so that the two pins share the path up to it, or time these paths with a written exception and its proof.
      - top_route_9: flat timing in shift, hold on these paths -81.6 ps at SS and -110.3 ps at FF without the ECO, -54.1 and -94.4 ps with it (2,326 and 2,043 failing shift endpoints at FF)
@@ -249,7 +249,7 @@ The routed tops (top_route_3 to top_route_9) brought findings that the plan had 
    * - F8
      - The ECO's balance chose the 88 ps window that holds the most sinks, and each partition counted as one sink, although its flops cannot move, since its clock paths stay as the shift stage aligned them. The balance was also blind to the data paths: an early SRAM took delay buffers that its failing read path then paid for. The window now holds the partitions' flops, and an early register or SRAM that starts a failing setup path stays early. Meeting the 100 ps skew with the SRAM clock pins counted and the release path's setup at once is not possible on this layout: the SRAM reads that start the release path would have to be delayed into the window by up to 50 ps.
      - top_route_10, first ECO run: u_receiver_0's flops 24 ps above the window, spread 112.3 ps at SS, setup -106.5 ps from bank 0's SRAM after two delay buffers
-     - Built (ed2b262). The repair of top_route_10's ECO gave setup -18.5 ps at SS and hold met ahead of its route, with a spread of 138.5 ps at SS and 118.3 ps at FF
+     - Built (ed2b262), not met. The repair of top_route_10's ECO gave setup -18.5 ps at SS and hold met ahead of its route, with a spread of 138.5 ps at SS and 118.3 ps at FF; after its route the final read 151.2 ps of skew at SS, setup -186.7 ps and hold -49.8 ps at FF (runs/top_route_10.rst)
 
 Items left open by the first review
 -----------------------------------

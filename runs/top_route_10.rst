@@ -154,3 +154,55 @@ The ECO at 7986a5b repeated the probe's balance step for step and placed
 
 These figures are on the extracted parasitics, where the repeaters' new
 nets have none until the route.
+
+The ECO's detailed route of the 58,586 nets ended clean after 2 h 50 min
+46 s on 8 threads (19 h 35 min of CPU, 27.2 GB peak). 472 clock nets kept
+the route stage's guides, with 314 bridges:
+
+.. code-block:: text
+
+   violations after each pass: 24,716  3,004  1,963  266  75  25  25  10  10  9  9  5  5  3  3  3  2  3  0
+   eco: 0 routing violations
+
+Final database
+--------------
+
+The final stage (6_final, extracted at SS and FF) and the merged GDS
+followed. The final stage read:
+
+.. code-block:: text
+
+   clock 6_final  core_clk hierarchy slow  registers 426.7 to 578.0  srams 402.1 to 506.1  partition pins 296.7 to 346.3, flops 467.9 to 546.9  insertion 578.0 ps  skew 151.2 ps
+   clock 6_final  core_clk hierarchy fast  registers 287.5 to 396.2  srams 257.4 to 341.0  partition pins 186.0 to 237.7, flops 285.7 to 360.4  insertion 396.2 ps  skew 110.5 ps
+   clock 6_final  cfg_clk  slow  sinks 132  insertion mean 336.8 ps  skew 4.4 ps
+   timing 6_final  slow  setup core_clk  wns -186.7 ps  tns -7157.6 ps  failing 202 of 18292
+   timing 6_final  slow  setup cfg_clk   wns  -19.2 ps  failing 1 of 295
+   timing 6_final  slow  hold  core_clk  wns  -32.9 ps  failing 1 of 25043
+   timing 6_final  fast  hold  core_clk  wns  -49.8 ps  tns -131.6 ps  failing 21 of 25043
+
+So the route again lost most of what the repair had gained. Against the
+repair's figures, the latest registers came 44 ps later at SS (578.0 ps
+against 534.1 ps), although the clock nets that the ECO touched were
+routed in the route stage's guides; which nets moved was not traced. The worst setup path (bank
+0's east upper SRAM to dsp_block[518]) runs through cells that the ECO's
+own slew repair placed on the release bus: BUFx2 repeaters (wire36310 at
+85.8 ps, wire36225 at 65.2 ps) and a last merge gate AO21x1 at 210.3 ps.
+Their nets had no parasitics at the repair, so their routed delay was
+first seen here. Neither cause was probed further.
+
+The sign-off and own checks of this final database were not run. Its
+figures are worse in setup (-186.7 ps) and better in hold (-49.8 ps at FF)
+than top_route_9's without the ECO (-150.5 and -58.6 ps), so the database
+handed on stays top_route_9's final without the ECO.
+
+Next
+----
+
+- Trace the latest sinks of 6_final against the repair's clock report, as
+  for top_route_9, to find what still moves the clock through the ECO's
+  route.
+- Keep the slew repair's buffers off the release bus or size them for the
+  bus's wires: the BUFx2 repeaters and the AO21x1 merge gate on the worst
+  path came from the ECO's repair_design.
+- The build folder of this run keeps every stage, so the next make signoff
+  from the same checkout resumes at sign-off.

@@ -184,11 +184,13 @@ So the route again lost most of what the repair had gained. Against the
 repair's figures, the latest registers came 44 ps later at SS (578.0 ps
 against 534.1 ps), although the clock nets that the ECO touched were
 routed in the route stage's guides; which nets moved was not traced. The worst setup path (bank
-0's east upper SRAM to dsp_block[518]) runs through cells that the ECO's
-own slew repair placed on the release bus: BUFx2 repeaters (wire36310 at
-85.8 ps, wire36225 at 65.2 ps) and a last merge gate AO21x1 at 210.3 ps.
-Their nets had no parasitics at the repair, so their routed delay was
-first seen here. Neither cause was probed further.
+0's east upper SRAM to dsp_block[518]) runs through BUFx2 repeaters on the
+release bus (wire36310 at 85.8 ps, wire36225 at 65.2 ps) and a last merge
+gate AO21x1 at 210.3 ps, none of them on the repair's worst paths. Where
+these cells came from (the ECO's slew repair, its hold repair or an
+earlier stage) was not traced: a lookup of their names in 5_3_fill.odb and
+6_final.odb found none of them, which points at a name form that the
+lookup did not match rather than at their absence. Neither cause was probed further.
 
 The sign-off and own checks of this final database were not run. Its
 figures are worse in setup (-186.7 ps) and better in hold (-49.8 ps at FF)
@@ -201,8 +203,8 @@ Next
 - Trace the latest sinks of 6_final against the repair's clock report, as
   for top_route_9, to find what still moves the clock through the ECO's
   route.
-- Keep the slew repair's buffers off the release bus or size them for the
-  bus's wires: the BUFx2 repeaters and the AO21x1 merge gate on the worst
-  path came from the ECO's repair_design.
+- Find where the BUFx2 repeaters and the AO21x1 merge gate on the worst
+  path came from, and keep such cells off the release bus or size them for
+  its wires.
 - The build folder of this run keeps every stage, so the next make signoff
   from the same checkout resumes at sign-off.

@@ -18,7 +18,7 @@ Its best layout is top_route_9 (runs/top_route_9.rst): top_route_8's placement, 
 
 The cause that is left is the core_clk tree on the routed top: each fresh global route with overflow lays the clock nets anew among the signal detours and moves the leaves by up to 90 ps, so that a balance or a hold repair made on one route does not hold on the next (skew 166.9 ps at SS routed; runs/top_cts_3.rst was the fourth balance that did not hold). The ECO stage now balances the leaves on the routed top's extracted parasitics, where the untouched clock nets keep their wires, by trimming and lengthening the delay chains, with useful skew at failing endpoints (specification, Clock trees). On top_route_9 its repair gave core_clk sinks at 452.1 to 536.7 ps at SS and 285.4 to 374.1 ps at FF, within the 100 ps skew and the 595 ps insertion, setup -65.9 ps at SS (-150.5 ps routed) and hold met at SS and FF, before its route. Routing only the changed nets stalled at 681 violations, so the stage now routes every signal net again, with the root and trunk clock nets, and keeps the other clock wires. That route ended clean (2 h 06 min on 8 threads), but the clock driver sizing had resized one repeater on a long branch, whose net was routed again through the overflowing release merge field and came out 79 ps slower. The final stage then read core_clk skew 185.7 ps at SS, setup -214.9 ps at SS and hold -66.1 ps at FF, with slew (30 pins at SS) and clock slew (75.2 ps) better than without the ECO. The database handed on therefore stays the final one without the ECO; the ECO run's sign-off and own checks are in runs/top_route_9.rst. In shift, flat timing also misses hold inside the partitions, since each partition's two clock pins take scan_clk by separate paths (design review F7).
 
-The ECO's route now gives every clock net that the ECO touches the route stage's guides, so that the balance holds through the route, and the balance's window holds the partitions' flops, while an early register or SRAM that starts a failing setup path stays early (design review F8). The release run (`make signoff` from a clean clone, top_route_10 on module_receiver_route_5) routed the top with no violation, and its ECO's repair on that routed top gave setup -18.5 ps at SS on 4 endpoints and hold met at SS and FF ahead of its route, with core_clk sinks 395.7 to 534.1 ps at SS (138.5 ps of spread, against the 100 ps target, from 22 sinks that start failing paths) and 251.8 to 370.1 ps at FF (runs/top_route_10.rst). Its route then ended clean (2 h 51 min), but the final stage read core_clk skew 151.2 ps at SS (latest registers 44 ps later than at the repair), setup -186.7 ps at SS, through slew-repair buffers on the release bus whose routed delay the repair could not see, and hold -49.8 ps at FF. That database was not signed off, and the one handed on stays top_route_9's final without the ECO.
+The ECO's route now gives every clock net that the ECO touches the route stage's guides, so that the balance holds through the route, and the balance's window holds the partitions' flops, while an early register or SRAM that starts a failing setup path stays early (design review F8). The release run (`make signoff` from a clean clone, top_route_10 on module_receiver_route_5) routed the top with no violation, and its ECO's repair on that routed top gave setup -18.5 ps at SS on 4 endpoints and hold met at SS and FF ahead of its route, with core_clk sinks 395.7 to 534.1 ps at SS (138.5 ps of spread, against the 100 ps target, from 22 sinks that start failing paths) and 251.8 to 370.1 ps at FF (runs/top_route_10.rst). Its route then ended clean (2 h 51 min), but the final stage read core_clk skew 151.2 ps at SS (latest registers 44 ps later than at the repair), setup -186.7 ps at SS, worst through small repeaters and a merge gate on the release bus that were not on the repair's worst paths, and hold -49.8 ps at FF. That database was not signed off, and the one handed on stays top_route_9's final without the ECO.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -70,6 +70,8 @@ own-checks-selftest:
 # sign-off command and then by the own checks. A failing step does not stop
 # the later ones. The target fails unless every level gives SIGNOFF PASS and
 # every own check passes.
+# Each level's sign-off records its figures in runs/signoff.csv (--record),
+# so that the release run's figures are the ones committed.
 SIGNOFF_LEVELS := module_receiver salmon_gbx
 SIGNOFF_SIMULATIONS := scan-shift-partition scan-shift-top scan-func-check fourstate own-checks-selftest gatesim-selftest \
   check-floorplan-top check-floorplan-top-selftest
@@ -84,7 +86,7 @@ signoff:
 	if [ $$status -eq 0 ]; then record pass "salmon_gbx built to GDS"; else record FAIL "salmon_gbx build (exit $$status)"; fi; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  status=0; \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.log 2>&1 || status=$$?; \
+	  signoff run signoff/$$level.toml --record --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.log 2>&1 || status=$$?; \
 	  tail -n 40 $(BUILD)/signoff/$$level.log; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(BUILD)/signoff/$$level.log | tail -n 1); \
 	  if [ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PASS" ]; then record pass "signoff $$level: $$verdict"; \

@@ -201,6 +201,108 @@ proc eco_setup_flavours {rounds max_share} {
   return $swapped
 }
 
+# Setup repair by drive strength. Slew repair and the placement stages put
+# small buffers on some long wires of the release bus: on the final database
+# of top_route_10 the worst path (bank 0's SRAM to dsp_block[518], -186.7 ps
+# at SS) ran through BUFx3 and BUFx2 repeaters with 134 to 270 ps of output
+# slew and an AO21x1 merge gate whose input slew was 395 ps. That path read
+# +12.3 ps at the repair, since its new nets' placement estimates (17.7 fF
+# each) fell short of their routed wires (30.6 and 40.2 fF). Each round
+# takes the worst path to each endpoint with less than margin ps of slack at
+# the first corner, and each combinational driver on it whose output slew
+# exceeds limit ps takes the first allowed size of its own function and
+# flavour with twice its drive, or the largest one. Registers, clock nets
+# and dont_touch cells keep their size. A larger cell has another outline,
+# so eco_finish legalises it and routes its nets again. Returns the number
+# of cells resized.
+proc eco_drive_sizes {master_name} {
+  global eco_drive_size_cache
+  if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $master_name -> base drive fast flavour]} {
+    return {}
+  }
+  set key ${base}_$flavour
+  if {![info exists eco_drive_size_cache($key)]} {
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        set name [$master getName]
+        if {[regexp "^[string map {. \\.} $base]x(\[0-9\]+)(f?)_ASAP7_75t_${flavour}\$" $name -> d f]} {
+          set allowed 1
+          foreach pattern $::dont_use_cells {
+            if {[string match $pattern $name]} {
+              set allowed 0
+            }
+          }
+          if {$allowed} {
+            lappend sizes [list [expr {$d + ($f eq "f" ? 0.5 : 0.0)}] $master]
+          }
+        }
+      }
+    }
+    set eco_drive_size_cache($key) [lsort -real -index 0 $sizes]
+  }
+  set current [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}]
+  return [list $current $eco_drive_size_cache($key)]
+}
+
+proc eco_setup_drive {rounds limit margin} {
+  set resized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 4000 -endpoint_path_count 1 -sort_by_slack]
+    set targets [dict create]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set net [$iterm getNet]
+        if {[$master isBlock] || [$master isSequential] || $net eq "NULL" || [$net getSigType] eq "CLOCK"
+            || [$inst isDoNotTouch] || [dict exists $targets [$inst getName]]} {
+          continue
+        }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $limit} {
+          continue
+        }
+        set sizes [eco_drive_sizes [$master getName]]
+        if {$sizes eq ""} {
+          continue
+        }
+        # the first size with twice the drive, else the largest
+        lassign $sizes current ladder
+        set chosen ""
+        foreach entry $ladder {
+          lassign $entry drive candidate
+          if {$drive > $current} {
+            set chosen $candidate
+            if {$drive >= 2 * $current} {
+              break
+            }
+          }
+        }
+        if {$chosen ne ""} {
+          dict set targets [$inst getName] [list $inst $chosen]
+        }
+      }
+    }
+    dict for {name entry} $targets {
+      lassign $entry inst candidate
+      $inst swapMaster $candidate
+    }
+    incr resized [dict size $targets]
+    puts [format "eco: drive round %d, %d endpoints under %.0f ps, %d cells to a larger size" \
+      $round [llength $paths] $margin [dict size $targets]]
+    if {[dict size $targets] == 0} {
+      break
+    }
+  }
+  return $resized
+}
+
 # Clock slew repair by driver size. repair_design leaves clock nets alone,
 # and on the global route of top_route_8 seven register clock pins read
 # 86 to 194 ps at SS, each behind a delay buffer of the balance (BUFx4 or
@@ -428,6 +530,42 @@ proc eco_keep_clock_guides {touched reach} {
   return $kept
 }
 
+# Placement estimates for the nets that the repair made or changed. The
+# extracted parasitics know only the routed nets: a net that a new buffer
+# made, or one whose pins changed, had none of its own, or a stale one, so
+# the repair timed it with no wire or with the old one. On the routed top of
+# top_route_10 the repair read setup -18.5 ps at SS ahead of its route and
+# the final database -186.7 ps, worst through two BUFx2 repeaters of the
+# ECO's slew repair (wire36310 and wire36225, 85.8 and 65.2 ps there).
+# Each call gives every net whose pins differ from eco_begin's, and that was
+# not estimated with the same pins before, a Steiner estimate at every
+# corner from the layers' wire RC, and makes the timer compute the delays
+# again. It is called after the ECO's first repair_design, which sets the
+# estimator up: before that, the estimator stopped on a segmentation fault.
+# Returns the number of nets estimated.
+proc eco_estimate_changed {} {
+  global eco_pins eco_estimated
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [eco_net_pins $net]
+    if {[dict exists $eco_pins $name] && [dict get $eco_pins $name] eq $pins} continue
+    if {[dict exists $eco_estimated $name] && [dict get $eco_estimated $name] eq $pins} continue
+    if {[llength $pins] == 0} continue
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "eco: net $name is not found by the timer, so its parasitics cannot be estimated"
+    }
+    est::estimate_parasitic_net $sta_net
+    dict set eco_estimated $name $pins
+    incr count
+  }
+  sta::delays_invalid
+  puts "eco: $count changed nets take placement estimates"
+  return $count
+}
+
 # Records each cell's master and each net's pins and takes the fillers out.
 # With eco_clock_guides set, it also records the route stage's guides of
 # the clock nets (eco_record_clock_guides).
@@ -446,6 +584,8 @@ proc eco_begin {} {
   foreach net [$block getNets] {
     dict set eco_pins [$net getName] [eco_net_pins $net]
   }
+  global eco_estimated
+  set eco_estimated [dict create]
 }
 
 # Legalises the new and resized cells, routes the nets that changed and

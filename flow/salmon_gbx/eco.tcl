@@ -31,6 +31,9 @@ foreach corner {slow fast} {
 # sizing and buffering is left to the global route stage: here it stopped
 # with a segmentation fault in the global router's callback on its first
 # resize.
+# Every net that the repair makes or changes takes a placement estimate
+# (eco_estimate_changed in flow/common/eco.tcl), since the extracted
+# parasitics know only the routed nets.
 # The clock nets that the repair touches are routed again in the route
 # stage's corridors (eco_keep_clock_guides in flow/common/eco.tcl), so that
 # the balance computed here on their routed wires holds after the route.
@@ -38,7 +41,16 @@ set eco_clock_guides 1
 eco_begin
 eco_report 6_1_eco_input
 eco_local_ties 20
+# The slew repair's repeaters stand on long wires, many of them on the
+# release bus, so the smallest buffers are kept from it: on the final
+# database of top_route_10 two BUFx2 repeaters that it had put on the bus
+# drove 31 and 40 fF with 204 and 270 ps of slew at SS, on the worst path.
+set eco_small_buffers {BUFx2_ASAP7* BUFx3_ASAP7* BUFx4_ASAP7* BUFx4f_ASAP7*}
+set_dont_use $eco_small_buffers
 repair_design -slew_margin 20
+unset_dont_use $eco_small_buffers
+apply_dont_use
+eco_estimate_changed
 # The buffers between the clock roots and the partitions' clock pins keep
 # their size: the shift stage aligned each partition's core_clk pin with its
 # rxclk pin, and the sizing had resized wire24630 on partition 0's core_clk
@@ -72,8 +84,14 @@ eco_clock_useful_skew 88 575 {slow 30.0 fast 19.0} 3
 # a 78 ps wire from the last merge buffer to the register, below the 80 ps
 # taken before.
 eco_setup_repeaters 60 BUFx12f_ASAP7_75t_L 200
+eco_estimate_changed
+# Drivers with more than 75 ps of output slew on paths with less than 50 ps
+# of slack take a larger size: the estimates of the new nets ran up to 13 fF
+# short of their routed wires on the release bus (eco_setup_drive).
+eco_setup_drive 3 75 50
 eco_setup_flavours 4 0.22
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+eco_estimate_changed
 
 eco_report 6_1_eco_repair
 

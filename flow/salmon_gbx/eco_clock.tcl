@@ -386,6 +386,7 @@ proc eco_clock_balance {width latest steps rounds} {
       eco_clock_insert $loads $added
       incr added
     }
+    eco_estimate_changed
   }
   eco_clock_report "after the balance" [eco_clock_times $sinks]
   return [list $removed $added $swapped]
@@ -530,6 +531,7 @@ proc eco_clock_useful_skew {width latest steps rounds} {
       eco_clock_remove $chain
       incr added
     }
+    eco_estimate_changed
   }
   eco_clock_report "after useful skew" [eco_clock_times $sinks]
   return $added

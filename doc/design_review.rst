@@ -250,6 +250,10 @@ The routed tops (top_route_3 to top_route_9) brought findings that the plan had 
      - The ECO's balance chose the 88 ps window that holds the most sinks, and each partition counted as one sink, although its flops cannot move, since its clock paths stay as the shift stage aligned them. The balance was also blind to the data paths: an early SRAM took delay buffers that its failing read path then paid for. The window now holds the partitions' flops, and an early register or SRAM that starts a failing setup path stays early. Meeting the 100 ps skew with the SRAM clock pins counted and the release path's setup at once is not possible on this layout: the SRAM reads that start the release path would have to be delayed into the window by up to 50 ps.
      - top_route_10, first ECO run: u_receiver_0's flops 24 ps above the window, spread 112.3 ps at SS, setup -106.5 ps from bank 0's SRAM after two delay buffers
      - Built (ed2b262), not met. The repair of top_route_10's ECO gave setup -18.5 ps at SS and hold met ahead of its route, with a spread of 138.5 ps at SS and 118.3 ps at FF; after its route the final read 151.2 ps of skew at SS, setup -186.7 ps and hold -49.8 ps at FF (runs/top_route_10.rst)
+   * - F9
+     - The ECO's repair timed every net that it made or changed with no wire: the extracted parasitics know only the routed nets, and the estimator is off once they are read. Its slew repair put BUFx2 repeaters on long release bus wires and its useful skew stacked delay buffers over loads in two banks, and neither showed until the final database. Every such net now takes a placement estimate after each step of the repair, the slew repair may not use the smallest buffers, and drivers with more than 75 ps of output slew on paths under 50 ps of slack take a larger size. The estimates still fall short of long routed wires (1.17 times in sum over the signal nets, 1.7 and 2.3 times on the worst path's two new nets).
+     - top_route_10 final: 2,555 unannotated drivers after the repair; worst path through two BUFx2 repeaters of the slew repair at 204 and 270 ps of slew, -186.7 ps at SS; latest register 578.0 ps behind two stacked useful skew buffers
+     - Built (8a81a66); its ECO on top_route_10's routed stages is top_route_11 (runs/top_route_10.rst, Trace of the final database)
 
 Items left open by the first review
 -----------------------------------

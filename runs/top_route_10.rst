@@ -182,29 +182,63 @@ followed. The final stage read:
 
 So the route again lost most of what the repair had gained. Against the
 repair's figures, the latest registers came 44 ps later at SS (578.0 ps
-against 534.1 ps), although the clock nets that the ECO touched were
-routed in the route stage's guides; which nets moved was not traced. The worst setup path (bank
-0's east upper SRAM to dsp_block[518]) runs through BUFx2 repeaters on the
-release bus (wire36310 at 85.8 ps, wire36225 at 65.2 ps) and a last merge
-gate AO21x1 at 210.3 ps, none of them on the repair's worst paths. Where
-these cells came from (the ECO's slew repair, its hold repair or an
-earlier stage) was not traced: a lookup of their names in 5_3_fill.odb and
-6_final.odb found none of them, which points at a name form that the
-lookup did not match rather than at their absence. Neither cause was probed further.
+against 534.1 ps).
 
-The sign-off and own checks of this final database were not run. Its
-figures are worse in setup (-186.7 ps) and better in hold (-49.8 ps at FF)
-than top_route_9's without the ECO (-150.5 and -58.6 ps), so the database
-handed on stays top_route_9's final without the ECO.
+Trace of the final database
+---------------------------
+
+Probes (openroad sessions on this run's 5_3_fill and 6_final databases,
+outside the flow) traced both losses to the repair's view of the nets it
+had made:
+
+- The lookup that had found none of the worst path's cells matched the
+  names without the escaped brackets that the database holds
+  (``u_release_stage.g_merge\[2\].u_merge/wire36310``). With them, the two
+  BUFx2 repeaters (wire36310, wire36225) are absent from 5_3_fill and
+  present in 6_1_eco: they were inserted by the ECO's slew repair
+  (repair_design), which names its wire repeaters wireNNN. The AO21x1
+  merge gate (g_merge[3]'s _0521_) and the BUFx3 repeaters
+  (place19229, place18311, place17335) were already there in 5_3_fill,
+  from the placement stages.
+- The repair timed the ECO's own nets with no wire at all.
+  ``report_parasitic_annotation`` after the repair listed 2,555 drivers
+  with no parasitics (hold buffers, the slew repair's wire repeaters, the
+  balance's and useful skew's delay buffers, the setup repeaters) and
+  1,778 partly annotated ones (nets whose pins had changed): the extracted
+  SPEF knows only the routed nets, and the estimator is not active once
+  the SPEF is read (EST-0027 "no estimated parasitics" at the slew
+  repair).
+- On the final database the worst path (rd_out[30] of bank 0's east upper
+  SRAM to dsp_block[518], -186.66 ps at SS) ran through place19229
+  (BUFx3, 29.5 fF, 134.6 ps of slew), wire36310 (BUFx2, 30.6 fF, 204.3 ps)
+  and wire36225 (BUFx2, 40.2 fF, 269.9 ps, then 109.6 ps of wire to the
+  AO21x1 merge gate, whose input slew was 395.4 ps).
+- The latest register (u_tracker.g_bank[3] pending_q[27], 578.0 ps at SS)
+  and four of bank 2 (560.6 ps) sat behind two stacked useful skew buffers
+  (eco_clock_delay_skew_1236472 and _9936558, BUFx12, 53 and 39 ps at SS
+  on the routed wires) whose five loads lie in both banks' windows; the
+  same sink is the worst hold endpoint at FF (-49.8 ps), with 18.9 ps of
+  wire from the second of them. Below them the final read at most 546.9 ps
+  outside the tracker.
+
+With placement estimates for every net that the repair made or changed
+(flow/common/eco.tcl, eco_estimate_changed, 8a81a66) the repair of this
+run's 5_3_fill reads much the same (setup -17.6 ps at SS, hold +14.9 ps at
+SS and -1.0 ps at FF on one endpoint), but the worst final path then reads
++12.3 ps with its new nets estimated at 17.7 fF each, against 30.6 and
+40.2 fF routed (1.7 and 2.3 times). Over the 53,910 signal nets of
+5_3_fill with two pins or more, the extracted wire capacitance was 1.17
+times the Steiner estimate in sum (1.21 under 50 um of half perimeter,
+1.12 from 50 to 100 um, 1.15 from 100 to 150 um), and over its 1,285 clock
+nets 1.13 times. So the estimates make the repair see the new nets, but
+not all of their routed length, least on the release bus across the SRAM
+banks.
 
 Next
 ----
 
-- Trace the latest sinks of 6_final against the repair's clock report, as
-  for top_route_9, to find what still moves the clock through the ECO's
-  route.
-- Find where the BUFx2 repeaters and the AO21x1 merge gate on the worst
-  path came from, and keep such cells off the release bus or size them for
-  its wires.
+- The ECO with the estimates, the slew repair kept from the smallest
+  buffers and drive sizing on paths under 50 ps of slack (8a81a66) runs on
+  this run's routed stages as top_route_11.
 - The build folder of this run keeps every stage, so the next make signoff
   from the same checkout resumes at sign-off.

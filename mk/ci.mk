@@ -14,4 +14,4 @@ ci-early: ci-partition-place partition-views top-synth
 	signoff run signoff/salmon_gbx.toml --early $(BUILD)/salmon_gbx/1_synth.v | tee $(BUILD)/ci/salmon_gbx.early.txt
 
 # four-state reset simulation and the own checks' bad cases
-ci-own: fourstate gatesim-selftest
+ci-own: fourstate gatesim-selftest release-verdict-selftest

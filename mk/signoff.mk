@@ -12,7 +12,7 @@ OWN_RUNS := \
   $(foreach level,module_receiver salmon_gbx,$(foreach corner,SS FF,clock_targets.$(level).func.$(corner))) \
   $(foreach level,module_receiver salmon_gbx,$(foreach stage,start final,targets.$(level).$(stage).-))
 
-.PHONY: own-checks own-checks-selftest
+.PHONY: own-checks own-checks-selftest release-verdict-selftest
 
 # Each run leaves its report, its log and one status line, and never stops
 # the others.
@@ -66,6 +66,23 @@ own-checks-selftest:
 	done; \
 	exit $$failed
 
+# The release run's reading of a sign-off log (scripts/release_verdict.sh)
+# on the cases of tests/cases/release_verdict: only pass.log with exit 0
+# may read pass. Before this script, the run compared the whole verdict
+# line with "SIGNOFF PASS" and recorded the partition's pass as a FAIL.
+RELEASE_VERDICT_CASES := pass:0:pass pass:1:FAIL open:0:FAIL fail:0:FAIL no_verdict:0:FAIL partial_last:0:FAIL missing:0:FAIL
+
+release-verdict-selftest:
+	@failed=0; \
+	for entry in $(RELEASE_VERDICT_CASES); do \
+	  IFS=: read -r name status want <<< "$$entry"; \
+	  line=$$(scripts/release_verdict.sh tests/cases/release_verdict/$$name.log $$status) || true; \
+	  got=$${line%%  *}; \
+	  if [ "$$got" = "$$want" ]; then echo "pass  $$name.log, exit $$status: reads $$got as it must"; \
+	  else echo "FAIL  $$name.log, exit $$status: reads '$$line', not $$want"; failed=1; fi; \
+	done; \
+	exit $$failed
+
 # Release: every level is built from the checkout to GDS, judged by the
 # sign-off command and then by the own checks. A failing step does not stop
 # the later ones. The target fails unless every level gives SIGNOFF PASS and
@@ -88,9 +105,8 @@ signoff:
 	  status=0; \
 	  signoff run signoff/$$level.toml --record --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.log 2>&1 || status=$$?; \
 	  tail -n 40 $(BUILD)/signoff/$$level.log; \
-	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(BUILD)/signoff/$$level.log | tail -n 1); \
-	  if [ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PASS" ]; then record pass "signoff $$level: $$verdict"; \
-	  else record FAIL "signoff $$level: $${verdict:-no verdict} (exit $$status), $(BUILD)/signoff/$$level.log"; fi; \
+	  line=$$(scripts/release_verdict.sh $(BUILD)/signoff/$$level.log $$status) || true; \
+	  record "$${line%%  *}" "signoff $$level: $${line#*  }"; \
 	done; \
 	status=0; $(MAKE) --no-print-directory own-checks || status=$$?; \
 	if [ $$status -eq 0 ]; then record pass "own checks"; else record FAIL "own checks (exit $$status), $(OWN_DIR)/summary.txt"; fi; \

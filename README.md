@@ -59,7 +59,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only S
 
 | Command | Does |
 |---|---|
-| `.ci/run` | the test command: signoff's lock, design, bench, coverage and mutants checks on both levels, the four-state simulation and the own checks' bad cases, the partition flow through detailed placement, `signoff run --early` on both levels and the floorplan and scan target check on the partition's legal placement |
+| `.ci/run` | the test command: signoff's lock, design, bench, coverage and mutants checks on both levels, the four-state simulation, the own checks' bad cases and the release run's reading of sign-off verdicts (`make release-verdict-selftest`), the partition flow through detailed placement, `signoff run --early` on both levels and the floorplan and scan target check on the partition's legal placement |
 | `make sim` | the twelve bench runs in Verilator |
 | `make model` | the two Murphi models |
 | `make partition-place`, `make partition-route`, `make partition-gds`, `make partition-views-final` | the partition's flow, stage by stage, and its views for the top |

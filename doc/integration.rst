@@ -3,7 +3,7 @@ Integration notes
 
 salmon_gbx is a hard block that the DSP places once for each of its eight PAM4 lanes, with its long south edge against the PHY row. The PHY's receive buses enter from below under the four partitions, and the DSP's ingress bus, which runs along the PHY row, takes the 928-bit blocks and the retransmit sideband at the east end of the same edge. Configuration, status and the core clocks enter at the north edge, and scan at the west edge. The ports and registers are specified in the interface specification, and the floorplan in the specification.
 
-Chip integration plans with the outline of the specification (Floorplan, Outline), a die of 652.752 x 166.590 um with partitions of 125.064 x 54.0 um. The routed top of top_route_9 and the partition of module_receiver_route_4 have this outline, and the figures in these notes come from them. The final database of top_route_9 was made from its filled and extracted route without the ECO stage, whose detailed route has not ended, so no figure of the ECO stage was measured on a routed database and none is given here.
+Chip integration plans with the outline of the specification (Floorplan, Outline), a die of 652.752 x 166.590 um with partitions of 125.064 x 54.0 um. The final databases of top_route_10 (the top after its ECO stage) and module_receiver_route_5 have this outline. The release run took both through ``make signoff`` and wrote their hand-off views with ``make views``, and the figures in these notes come from them. module_receiver_route_5 has the same routed views as module_receiver_route_4, and its sign-off figures equal that run's.
 
 Clocks
 ------
@@ -38,9 +38,9 @@ Every functional clock passes a clock_mux at its pin, which selects scan_clk whi
 Insertion
 ~~~~~~~~~
 
-The tables give the clock arrival from the block pin, midway between early and late, on the extracted final databases of top_route_9 and module_receiver_route_4. The sources are the final stage of top_route_9 (the ``clock 6_final`` lines of its log and its hierarchy clock report), the full sign-off run on top_route_9 (timing and clocks checks, which hold the arrival at every register clock pin and the mean arrival at each corner), the recorded sign-off run of module_receiver_route_4, and the own check clock_targets on top_route_9. The own check runs at SS and FF only, and the final stage reports no TT, so a TT figure is given only where sign-off measured it. Every other TT cell reads not measured. The SRAM has a typical timing view only, so the arrivals at its clock pins, which depend on its pin load, are estimates.
+The tables give the clock arrival from the block pin, midway between early and late, on the extracted final databases of top_route_10 and module_receiver_route_5. The sources are the final stage of top_route_10 (the ``clock 6_final`` lines of its log and its hierarchy clock report), the sign-off run on top_route_10 (timing and clocks checks, which hold the arrival at every register clock pin and the mean arrival at each corner), the sign-off run on module_receiver_route_5, and the own check clock_targets on top_route_10. The own check runs at SS and FF only, and the final stage reports no TT, so a TT figure is given only where sign-off measured it. Every other TT cell reads not measured. The SRAM has a typical timing view only, so the arrivals at its clock pins, which depend on its pin load, are estimates.
 
-.. list-table:: core_clk, cfg_clk and scan_clk, top_route_9 (ps)
+.. list-table:: core_clk, cfg_clk and scan_clk, top_route_10 (ps)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -50,52 +50,52 @@ The tables give the clock arrival from the block pin, midway between early and l
      - FF
      - Source
    * - core_clk, top registers (6,404)
-     - 441.5 to 603.8, mean 490.6
-     - 340.5 to 486.7, mean 382.1
-     - 280.0 to 419.7, mean 320.7
+     - 426.7 to 578.0, mean 479.6
+     - 337.3 to 461.4, mean 379.4
+     - 287.5 to 396.2, mean 324.6
      - sign-off, final stage (SS and FF ranges)
-   * - core_clk, port registers (943), furthest from the mean
-     - 49.2
-     - 44.1
-     - 41.3
+   * - core_clk, port registers (943)
+     - 464.9 to 540.2, at most 60.6 from the mean
+     - 367.3 to 430.2, at most 50.7 from the mean
+     - 309.6 to 371.1, at most 46.5 from the mean
      - sign-off
    * - core_clk, partition pins (4)
-     - 308.4 to 338.4
+     - 296.7 to 346.3
      - not measured
-     - 185.9 to 221.1
+     - 186.0 to 237.7
      - final stage
    * - core_clk, partition flops (4 x 552)
-     - 479.7 to 539.0
+     - 467.9 to 546.9
      - not measured
-     - 285.7 to 343.8
+     - 285.7 to 360.4
      - final stage
    * - core_clk, SRAM clock pins (16), estimate
-     - 436.9 to 521.2
+     - 402.1 to 506.1
      - not measured
-     - 270.4 to 336.8
+     - 257.4 to 341.0
      - final stage
    * - core_clk skew, registers and partition flops
-     - 162.3
+     - 151.2
      - not measured
-     - 139.8
+     - 110.5
      - final stage
    * - core_clk skew with the SRAM clock pins, estimate
-     - 166.9
+     - 175.9
      - not measured
-     - 149.3
+     - 138.8
      - own check
    * - cfg_clk, axil_regs (132)
-     - 336.7 to 342.6, mean 339.3
-     - 248.9 to 255.1, mean 251.6
-     - 197.3 to 203.9, mean 200.2
+     - 334.5 to 338.9, mean 336.8
+     - 247.2 to 251.7, mean 249.6
+     - 196.0 to 200.7, mean 198.5
      - final stage, sign-off (TT)
    * - scan_clk in shift, top registers (6,536)
-     - 756.2 to 918.5, mean 805.1
-     - 579.9 to 726.0, mean 620.7
-     - 463.6 to 615.9, mean 515.8
+     - 721.5 to 872.8, mean 774.3
+     - 558.2 to 682.3, mean 599.6
+     - 444.5 to 574.9, mean 502.1
      - sign-off
 
-.. list-table:: phy{m}_rxclk, top_route_9 and module_receiver_route_4 (ps)
+.. list-table:: phy{m}_rxclk, top_route_10 and module_receiver_route_5 (ps)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -105,12 +105,12 @@ The tables give the clock arrival from the block pin, midway between early and l
      - FF
      - Source
    * - Block pin to partition pin
-     - 51.8 to 52.2
+     - 51.9 to 52.1
      - not measured
-     - 27.7 to 27.9
+     - 27.8
      - own check
    * - Partition pin to its rxclk flops (6,471), at the top
-     - 220.5 to 270.3, mean 237.2 to 237.5
+     - 220.6 to 270.3, mean 237.3 to 237.4
      - not measured
      - 131.8 to 150.8, mean 139.0 to 139.1
      - own check
@@ -125,19 +125,19 @@ The tables give the clock arrival from the block pin, midway between early and l
      - 18.9
      - own check
 
-The targets are set in the specification (Sign-off targets). On top_route_9 core_clk misses its 595 ps insertion target at SS by 8.8 ps, at the bank select copy u_release_stage.g_bank[2].g_group[20] (603.8 ps), and its 100 ps skew at SS and FF, with and without the SRAM clock pins. rxclk and cfg_clk meet their targets. scan_clk has no target, and no extracted figure exists for the partitions' flops in shift.
+The targets are set in the specification (Sign-off targets). On top_route_10 core_clk meets its 595 ps insertion target (578.0 ps at SS, at pending_q[27] of the tracker's bank 3 window), but misses its 100 ps skew at SS and FF, with and without the SRAM clock pins. rxclk and cfg_clk meet their targets, and the cfg_clk to core_clk hold is met at FF with 5.4 ps to spare (own check). scan_clk has no target, and no extracted figure exists for the partitions' flops in shift.
 
-No hand-off Liberty model has been written from top_route_9. On top_route_4 the clock arcs of these models did not measure the tree, so chip timing takes the insertion from these tables.
+The slow hand-off Liberty model of top_route_10 gives core_clk clock tree path arcs of 388.2 to 581.2 ps on the rising edge (cfg_clk 320.9 to 336.4 ps). Its arcs from core_clk to the dsp_block outputs read 720.3 to 900.1 ps (rise and fall) at 11.52 fF, the table point nearest the 10 fF output load. The typical and fast models were not inspected, and no model has been read into a chip flow, so chip timing takes the insertion from these tables.
 
 What the DSP must assume
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The output budgets count from the mean core_clk arrival at the top's registers, which sign-off on top_route_9 gives as 490.6 ps after the pin at SS, 382.1 ps at TT and 320.7 ps at FF. The dsp_* outputs are therefore stable from 445 ps before that arrival at the next edge (400 ps for retx_*), and change no earlier than that arrival itself. The DSP's capture registers must see core_clk with the same insertion, or the DSP takes any difference out of its own part of the budget. At TT and FF the port registers stand within 44.4 ps of the mean. At SS 103 of the 943 stand further away, up to 49.2 ps (dsp_block[676] the furthest). The AXI4-Lite master is timed in the same way against the mean cfg_clk arrival of 339.3, 251.6 and 200.2 ps.
+The output budgets count from the mean core_clk arrival at the top's registers, which sign-off on top_route_10 gives as 479.6 ps after the pin at SS, 379.4 ps at TT and 324.6 ps at FF. The dsp_* outputs are therefore stable from 445 ps before that arrival at the next edge (400 ps for retx_*), and change no earlier than that arrival itself. The DSP's capture registers must see core_clk with the same insertion, or the DSP takes any difference out of its own part of the budget. The port registers are allowed 44.4 ps from the mean, but 30 of the 943 stand further away at SS (up to 60.6 ps), 20 at TT (up to 50.7 ps) and 8 at FF (up to 46.5 ps). dsp_block[140], which sees core_clk late, is the furthest at every corner. The range of each corner is given in the core_clk table above. The AXI4-Lite master is timed in the same way against the mean cfg_clk arrival of 336.8, 249.6 and 198.5 ps.
 
 What the PHY must assume
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The PHY keeps its window at the pins and needs no insertion figure. The block's paths from the PHY pins to the partition pins are kept equal for data and clock, and on top_route_9 the capture flops see rxclk about 272 to 323 ps after the pin at SS and 160 to 179 ps at FF (own check). No TT figure was measured at the top. These lie inside the 0 to 590 ps that the receive window allows (specification, Clocks, resets and modes).
+The PHY keeps its window at the pins and needs no insertion figure. The block's paths from the PHY pins to the partition pins are kept equal for data and clock, and on top_route_10 the capture flops see rxclk about 272 to 322 ps after the pin at SS and 160 to 179 ps at FF (own check). No TT figure was measured at the top. These lie inside the 0 to 590 ps that the receive window allows (specification, Clocks, resets and modes).
 
 Reset sequencing
 ----------------
@@ -174,9 +174,9 @@ A reset acts only on running clocks. When a module's rxclk is stopped during a c
 Pin sides and orders
 --------------------
 
-The pin orders of both levels are generated from the final databases by ``make views-pins`` and committed as doc/pins/salmon_gbx.pins.txt and doc/pins/module_receiver.pins.txt, one line a pin with its layer, edge, offset along the edge in um and name (supply pins are left out). The committed files were written from top_route_7 and module_receiver_route_4, as their first lines state, and are written again from every final run of the top. top_route_9 has the floorplan and pin placement of top_route_7, and scripts/pin_order.tcl on the final database of top_route_9 writes the same pins, layers and offsets as the committed top file, so that file also stands for top_route_9. ``make check-floorplan-top`` fails when the top's final database differs from its committed pin order. The partition's file is compared by no check.
+The pin orders of both levels are generated from the final databases by ``make views-pins`` and committed as doc/pins/salmon_gbx.pins.txt and doc/pins/module_receiver.pins.txt, one line a pin with its layer, edge, offset along the edge in um and name (supply pins are left out). The first line of each file names the run that wrote it, and the files are written again from every final run of the top. ``make views`` on top_route_10 and module_receiver_route_5 wrote pin orders with the same pins, layers and offsets as the committed files, which were first written from top_route_7 and module_receiver_route_4, so the committed pin lines stand for the release run. ``make check-floorplan-top`` fails when the top's final database differs from its committed pin order. No check compares the partition's file.
 
-Buses are ordered with the lowest bit index at the west (or south) end. Pins on the south and north edges are on M5, apart from half of the DSP pins on M7, and pins on the west edge are on M4. The extents below are those of top_route_9.
+Buses are ordered with the lowest bit index at the west (or south) end. Pins on the south and north edges are on M5, apart from half of the DSP pins on M7, and pins on the west edge are on M4. The extents below are those of top_route_10.
 
 .. list-table::
    :header-rows: 1
@@ -338,12 +338,12 @@ The func files time normal operation and the shift files the scan load, and a ch
 
 The clock definitions stand for the chip's clocks at the block's pins. At chip level they are replaced by the chip's own definitions of the same waveforms, with cfg_clk kept synchronous to core_clk and its rising edges aligned at the pins, and each rxclk kept asynchronous to the rest. The input and output delays on the PHY, DSP, retransmit, AXI4-Lite and scan ports stand for the PHY, DSP and tester budgets of the port budget tables, and the BUFx4 driver and 10 fF load stand for the chip's drivers and loads. The integrator replaces all of these with the chip's real paths, or keeps them where the block is timed alone. The partition's files are needed only to time the partition alone, since the top's Liberty models cover it.
 
-``make views`` writes expanded copies of the constraints of each level (LEVEL_func.sdc and LEVEL_shift.sdc in build/handoff/LEVEL/), read on the final layout at SS and FF and written out by OpenSTA. In these copies each budget is tied to its reference register by -reference_pin, so they need no helper, but they carry no comments, and the reason for each exception is read in constraints/. Flat timing across the hierarchy adds scripts/flat_salmon_gbx_func.sdc or scripts/flat_salmon_gbx_shift.sdc, which restate the bounds that end on partition pins through to the partitions' synchronizers.
+``make views`` writes expanded copies of the constraints of each level (LEVEL_func.sdc and LEVEL_shift.sdc in build/handoff/LEVEL/), read on the final layout at SS and FF and written out by OpenSTA. In these copies each budget is tied to its reference register by -reference_pin, so they do not need the sign-off tool's sdc.tcl, but they carry none of the comments of the sources, and the reason for each exception is read in constraints/. Flat timing across the hierarchy adds scripts/flat_salmon_gbx_func.sdc or scripts/flat_salmon_gbx_shift.sdc, which restate the bounds that end on partition pins through to the partitions' synchronizers.
 
 Scan
 ----
 
-The block has 48 scan chains with scan_in and scan_out on the west edge, and supports shift mode only, with no capture mode. The chain lengths are those of the final netlists of top_route_9 and module_receiver_route_4 (build/salmon_gbx/scan_chains.txt and build/module_receiver/scan_chains.txt).
+The block has 48 scan chains with scan_in and scan_out on the west edge, and supports shift mode only, with no capture mode. The chain lengths are those of the final netlists of top_route_10 and module_receiver_route_5 (build/salmon_gbx/scan_chains.txt and build/module_receiver/scan_chains.txt).
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +380,7 @@ The block has 48 scan chains with scan_in and scan_out on the west edge, and sup
      - rising edge
      - rising edge
 
-In each partition chains 0, 1, 3, 5 and 7 hold 715 flops and chains 2, 4, 6 and 8 hold 716, each headed by 26 to 32 falling-edge capture flops. The chains hold 34,420 flops in all, 6,973 in each partition and 6,528 at the top. Synchronizer and reset synchronizer flops are not on the chains (50 in each partition, 8 at the top). The longest chains have 915 flops, so a full load takes 915 scan_clk cycles, 9.15 us at 100 MHz. ``make scan-shift-top`` shifts all 48 chains on the final netlists of top_route_9 and module_receiver_route_4 in a gate-level simulation without parasitics.
+In each partition chains 0, 1, 3, 5 and 7 hold 715 flops and chains 2, 4, 6 and 8 hold 716, each headed by 26 to 32 falling-edge capture flops. The chains hold 34,420 flops in all, 6,973 in each partition and 6,528 at the top. Synchronizer and reset synchronizer flops are not on the chains (50 in each partition, 8 at the top). The longest chains have 915 flops, so a full load takes 915 scan_clk cycles, 9.15 us at 100 MHz. ``make scan-shift-top`` shifts all 48 chains on the final netlists of top_route_10 and module_receiver_route_5 in a gate-level simulation without parasitics, and it passed on the release run (34,420 flops in 1,091 cycles).
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +399,7 @@ In each partition chains 0, 1, 3, 5 and 7 hold 715 flops and chains 2, 4, 6 and 
      - 1
      - Functional clocks stopped low, scan_clk running
 
-To shift, the functional clocks are stopped low, scan_mode is set to 1, scan_en is raised and scan_clk runs. The shift constraints time scan_en like scan_in, with 0 to 3 ns after the scan_clk rising edge. The partitions' scan_en pins are fed by a line of repeaters of their own, and on top_route_9 flat timing in shift meets setup at SS with 604.8 ps to spare, the worst path running from scan_en to a top register. Hold in shift is not met on this layout (see Not checked), so the scan load rests on the simulation without parasitics.
+To shift, the functional clocks are stopped low, scan_mode is set to 1, scan_en is raised and scan_clk runs. The shift constraints time scan_en like scan_in, with 0 to 3 ns after the scan_clk rising edge. The partitions' scan_en pins are fed by a line of repeaters of their own, and on top_route_10 flat timing in shift meets setup at SS with 887.3 ps to spare, the worst path running from scan_en to a falling-edge capture flop of partition 3. Hold in shift is not met on this layout (see Not checked), so the scan load rests on the simulation without parasitics.
 
 Power
 -----
@@ -411,7 +411,7 @@ The static drop of 2.5% per rail is shared between the levels. The top takes 2.0
 Hand-off views
 --------------
 
-``make views`` writes these views for each level from its final database into build/handoff/LEVEL/. It has not yet been run on top_route_9 and module_receiver_route_4, so no hand-off view of these runs exists. The sizes below are those of their final databases, and the layers those of the pin orders and of the partition's own LEF from module_receiver_route_4.
+``make views`` writes these views for each level from its final database into build/handoff/LEVEL/. The release run wrote every view below with ``make views PARTITION_RUN=module_receiver_route_5 TOP_RUN=top_route_10``. None of them has been read into a chip flow. The sizes and layers below are those of the written LEF views.
 
 .. list-table::
    :header-rows: 1
@@ -433,8 +433,8 @@ Hand-off views
      - Final Verilog
      - Final Verilog, partitions as instances
    * - SPEF
-     - One per corner, all three equal
-     - One per corner, all three equal, top level only
+     - One per corner
+     - One per corner, top level only
    * - SDC
      - func and shift, expanded
      - func and shift, expanded
@@ -442,7 +442,7 @@ Hand-off views
      - As committed in doc/pins
      - As committed in doc/pins
 
-The Liberty views are written one corner per session, from constraints without the port drivers, so that each corner's arcs are its own and carry no driver delay twice. The top is timed with the partition's Liberty, which leaves out paths inside the partition, so flat timing across the hierarchy is checked separately from the final netlists and parasitics of both levels.
+The three SPEF files of each level hold the same parasitics, because the kit has one set of extraction rules. The Liberty views are written one corner per session, from constraints without the port drivers, so that each corner's arcs are its own and carry no driver delay twice. The top is timed with the partition's Liberty, which leaves out paths inside the partition, so flat timing across the hierarchy is checked separately from the final netlists and parasitics of both levels.
 
 Macro and partition views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,29 +458,27 @@ Macro and partition views
      - LEF and Liberty of the ASAP7 platform in OpenROAD-flow-scripts
      - Typical timing view only (0.70 V, 25 C), used at every corner with a 10% derate. The kit has no layout, so the top's GDS holds the macro as an empty cell. The simulation model is the project's own
    * - module_receiver
-     - The partition's own LEF, Liberty (SS, TT, FF) and GDS from module_receiver_route_4
+     - The partition's own LEF, Liberty (SS, TT, FF) and GDS from module_receiver_route_5
      - The top's flow reads them from build/module_receiver/views/ and the top's hand-off views from build/handoff/module_receiver/, both written from the same final database
 
 Not checked
 -----------
 
-The following was not checked for integration, or was checked and is open on top_route_9. Every open miss stands in signoff/pending.
+The following was not checked for integration, or was checked and is open on top_route_10. Every open miss stands in signoff/pending.
 
-- The top is not signed off. Its sign-off run on top_route_9 ended SIGNOFF FAIL, with 25 checks passed, crossings failed, and slack, clocks and electrical open. The partition is signed off (module_receiver_route_4).
-- Setup misses by 150.5 ps at SS in func (277 endpoints), worst from the tracker's head register to held_ahead. TT and FF meet setup.
-- Hold misses by 58.6 ps at FF and 28.1 ps at TT in both modes (225 endpoints at FF in func, 218 in shift), worst inside the tracker's bank 3 window. SS meets hold.
-- 13 of the 980 outputs miss their budget at SS, worst dsp_block[638] by 10.1 ps. TT and FF meet the output budgets, and output hold is met in both modes.
-- 54 pins exceed the 0.32 ns slew limit at SS (17 at TT, 13 at FF) in both modes, worst 0.594 ns at the four port buffers of the constant AXI response bits, which one distant tie cell drives.
-- Clock slew reaches 246.3 ps at TT at u_release_stage.g_bank[2].g_group[20].u_copy (7 of 6,536 register clock pins over 60 ps), and core_clk port skew 49.2 ps at SS against 44.4 ps (103 of 943 port registers).
-- The crossings check failed on 40 crossings from the scan inputs in func, which the func constraints no longer time for setup. Their [[crossing]] entry came after the run, and ``signoff run --only crossings`` passes with it on the same layout.
-- Flat timing (own check) misses func setup by 150.5 ps at SS on core_clk (279 endpoints) and func hold by 58.6 ps at FF (225 endpoints). cfg_clk and the rxclks meet setup and hold.
-- core_clk misses its insertion and skew targets (603.8 ps at SS against 595 ps, skew 166.9 ps at SS and 149.3 ps at FF against 100 ps), and cfg_clk to core_clk hold misses at FF on 7 of 38 endpoints by up to 13.7 ps (own check).
-- Shift timing on parasitics is not met. Flat timing misses hold by 81.6 ps at SS and 110.3 ps at FF (2,326 endpoints), worst on the partitions' Gray pointer synchronizers, and shift setup is met. The scan load was only simulated without parasitics.
-- The top's seven core_clk scan chains hold 914 or 915 flops, against at most 905 in the floorplan check (flow/salmon_gbx/targets.tcl). ``make check-floorplan-top`` was run on top_route_7, whose chains have the same lengths as those of top_route_9.
-- The ECO stage on top_route_9 has not finished its detailed route, so none of its figures was measured on a routed database.
+- The top is not signed off. Its sign-off run on top_route_10 ended SIGNOFF OPEN, with 25 checks passed and slack, clocks and electrical open. The partition is signed off (module_receiver_route_5, SIGNOFF PASS).
+- Setup misses by 186.7 ps at SS in func (196 endpoints), worst from rd_out[30] of bank 0's east upper SRAM to the release register dsp_block[518]. TT and FF meet setup (+0.8 ps and +84.1 ps).
+- Hold misses by 32.9 ps at SS, 44.4 ps at TT and 49.8 ps at FF in both modes (1, 1 and 20 endpoints in func, 2, 2 and 21 in shift), worst into pending_q[27] of the tracker's bank 3 window.
+- 4 of the 980 outputs miss their budget at SS, worst dsp_block[881] by 16.1 ps. TT and FF meet the output budgets, and output hold is met in both modes.
+- 25 pins exceed the 0.32 ns slew limit at SS (9 at TT, 6 at FF) in both modes, worst 0.465 ns at an input of a merge gate of g_merge[2] on the release bus.
+- Clock slew reaches 79.3 ps at TT at u_release_stage.g_bank[2].g_group[1].u_copy (6 of 6,536 register clock pins over 60 ps), and core_clk port skew reaches 60.6 ps at SS against 44.4 ps (30 of 943 port registers at SS, 20 at TT, 8 at FF).
+- Flat timing (own check) misses func setup at SS by 186.7 ps on core_clk (199 endpoints) and by 26.3 ps on cfg_clk (one endpoint, from the status register of u_receiver_3 to the AXI read data register s_axil_rdata[3]), and func hold by 32.9 ps at SS (one endpoint) and 49.8 ps at FF (37 endpoints) on core_clk. The rxclks meet setup and hold, and cfg_clk meets hold.
+- core_clk misses its skew target (151.2 ps at SS and 110.5 ps at FF over the registers and partition flops, 175.9 ps and 138.8 ps with the SRAM clock pins, against 100 ps).
+- Shift timing on parasitics is not met. Flat timing misses hold by 40.8 ps at SS (27 endpoints) and 104.0 ps at FF (1,415 endpoints), worst on the partitions' Gray pointer synchronizers, and shift setup is met. The scan load was only simulated without parasitics.
+- The top's seven core_clk scan chains hold 914 or 915 flops, against at most 905 in the floorplan check (flow/salmon_gbx/targets.tcl). ``make check-floorplan-top`` on top_route_10 fails on that item alone (31 checks, 1 failed).
 - No TT figure exists for rxclk at the top, or for core_clk at the partition pins, partition flops and SRAM clock pins.
 - Every figure through the SRAM rests on its typical view.
-- No hand-off views have been written from top_route_9 or module_receiver_route_4, none has been read into a chip flow, and the Liberty models' clock arcs did not measure the trees on top_route_4.
-- The partition's committed pin order is compared with no database.
-- Dynamic drop, and the chip's drop to the bumps, were not analysed. The static drop passes on top_route_9 (1.69% on VDD and 1.48% on VSS against the top's 2.0%) and on module_receiver_route_4 (0.252% against 0.5%).
+- The hand-off views of top_route_10 and module_receiver_route_5 have been written, but none has been read into a chip flow, and only the slow Liberty model of the top was inspected for its clock arcs.
+- No check compares the partition's committed pin order with a database, although the pin order written from module_receiver_route_5 has the same pin lines.
+- Dynamic drop, and the chip's drop to the bumps, were not analysed. The static drop passes on top_route_10 (1.82% on VDD and 1.63% on VSS against the top's 2.0%) and on module_receiver_route_5 (0.252% on VDD and 0.247% on VSS against 0.5%).
 - No capture mode exists, so no test coverage was measured.

@@ -316,7 +316,7 @@ once global and detailed routing have run.
      - 0 router
      - 4,669.4 (global route)
    * - top_route_10
-     - the release run's top on module_receiver_route_5: global route overflow 119, skew 188.7 ps; routed in detail with no violation in 2 h 38 min (first two passes slowed by probes); the ECO's first run stopped in its global route (window without u_receiver_0's flops, spread 112.3 ps, setup -106.5 ps after the repair); with the window and early-launcher fixes and repeaters from 60 ps its repair gave setup -18.5 ps and hold met ahead of its route (spread 138.5 ps at SS); its route ended clean in 2 h 51 min, and the final read skew 151.2 ps at SS, setup -186.7 ps and hold -49.8 ps at FF (not signed off; top_route_9 without the ECO stays the one handed on)
+     - the release run's top on module_receiver_route_5: global route overflow 119, skew 188.7 ps; routed in detail with no violation in 2 h 38 min (first two passes slowed by probes); the ECO's first run stopped in its global route (window without u_receiver_0's flops, spread 112.3 ps, setup -106.5 ps after the repair); with the window and early-launcher fixes and repeaters from 60 ps its repair gave setup -18.5 ps and hold met ahead of its route (spread 138.5 ps at SS); its route ended clean in 2 h 51 min, and the final read skew 151.2 ps at SS, setup -186.7 ps and hold -49.8 ps at FF; its make signoff (release 1.0, 78ef6b6) gave SIGNOFF OPEN on the top and SIGNOFF PASS on the partition, and it is the top handed on (runs/release_1_0.rst); the trace found the repair's 2,555 new nets timed with no wire (design review F9)
      - -186.7 (final, SS)
      - -7,158
      - -49.8 FF (final)

@@ -16,16 +16,16 @@ module_receiver,timed_endpoints,29182
 module_receiver,wire_length_um,121966
 salmon_gbx,bench_blocks_per_kcycle,861
 salmon_gbx,bench_latency_cycles,12
-salmon_gbx,cell_area_um2,6287.01
+salmon_gbx,cell_area_um2,6619.41
 salmon_gbx,core_area_um2,105221
 salmon_gbx,die_area_um2,108742
 salmon_gbx,excepted_endpoints,224
 salmon_gbx,exceptions,15
-salmon_gbx,hold_slack_ns,-0.05856
+salmon_gbx,hold_slack_ns,-0.049768
 salmon_gbx,max_delays_ns,0.4
 salmon_gbx,period_ns,0.88889
-salmon_gbx,power_mw,187.789
-salmon_gbx,setup_slack_ns,-0.150544
+salmon_gbx,power_mw,189.586
+salmon_gbx,setup_slack_ns,-0.186665
 salmon_gbx,synth_cells,28566
-salmon_gbx,timed_endpoints,46268
-salmon_gbx,wire_length_um,1.38291e+06
+salmon_gbx,timed_endpoints,46271
+salmon_gbx,wire_length_um,1.39517e+06

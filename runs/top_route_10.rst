@@ -184,6 +184,38 @@ So the route again lost most of what the repair had gained. Against the
 repair's figures, the latest registers came 44 ps later at SS (578.0 ps
 against 534.1 ps).
 
+Sign-off of the final database
+------------------------------
+
+``make signoff`` from the release clone at 78ef6b6 (which adds --record to
+that target and nothing else over 9531932) resumed at sign-off, since
+every stage's digest was unchanged. The partition gave SIGNOFF PASS with
+its recorded figures unchanged. The top gave SIGNOFF OPEN in 2 h 01 min, beside
+the ECO of top_route_11: every failed item is on signoff/pending, and its figures went to
+runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF OPEN salmon_gbx (not signed off): 25 passed; open: slack, clocks, electrical
+   fail setup/func/SS: -0.18666 ns, rd_out[30] of bank 0's east upper SRAM to dsp_block[518]; 196 of 18675 endpoints
+   fail hold/func/FF: -0.049768 ns, bitmap[30] to pending_q[27] of u_tracker.g_bank[3]; 20 of 18683 endpoints
+   fail output_setup/func/SS: -0.016052 ns, dsp_block[881]; 4 of 980 endpoints
+   fail slew/func/SS: 25 pins over, worst 0.465 ns at g_merge[2]'s _0306_/B
+   fail port_skew/func/SS/core_clk: 0.060631 ns (at most 0.044444), dsp_block[140]; 30 of 943
+   fail slew/func/TT (clocks): 79.281 ps (at most 60), g_bank[2].g_group[1] select copy; 6 of 6536 pins
+   drop/VDD 1.8159 % (at most 2), drop/VSS 1.6271 %
+
+Against top_route_9's final without the ECO (the top handed on until this
+run), setup at SS is worse (-186.7 against -150.5 ps), while TT and FF now
+meet setup, and hold is better at FF (-49.8 against -58.6 ps on 20
+endpoints, not 225) but misses at SS and TT too. Slew (25 pins at SS
+against 54), clock slew (6 pins up to 79.3 ps against 7 up to 246.3 ps)
+and output setup (4 bits against 13) are better, port skew is worse (30
+registers at SS up to 60.6 ps, and now 20 at TT and 8 at FF), and the drop
+is higher (1.82% against 1.69% on VDD), still inside the 2.0% of the top.
+crossings, which had failed on top_route_9 before the scan inputs' entry,
+passes.
+
 Trace of the final database
 ---------------------------
 

@@ -253,7 +253,7 @@ The routed tops (top_route_3 to top_route_9) brought findings that the plan had 
    * - F9
      - The ECO's repair timed every net that it made or changed with no wire: the extracted parasitics know only the routed nets, and the estimator is off once they are read. Its slew repair put BUFx2 repeaters on long release bus wires and its useful skew stacked delay buffers over loads in two banks, and neither showed until the final database. Every such net now takes a placement estimate after each step of the repair, the slew repair may not use the smallest buffers, and drivers with more than 75 ps of output slew on paths under 50 ps of slack take a larger size. The estimates still fall short of long routed wires (1.17 times in sum over the signal nets, 1.7 and 2.3 times on the worst path's two new nets).
      - top_route_10 final: 2,555 unannotated drivers after the repair; worst path through two BUFx2 repeaters of the slew repair at 204 and 270 ps of slew, -186.7 ps at SS; latest register 578.0 ps behind two stacked useful skew buffers
-     - Built (8a81a66); its ECO on top_route_10's routed stages is top_route_11 (runs/top_route_10.rst, Trace of the final database)
+     - Built (8a81a66), not met. Its ECO on top_route_10's routed stages (top_route_11) took the final database from setup -186.7 to -100.4 ps at SS and hold from -49.8 to -5.1 ps at FF, with skew 136.3 ps at SS among the registers and partition flops (runs/top_route_11.rst)
 
 Items left open by the first review
 -----------------------------------

@@ -1,0 +1,99 @@
+top_route_11
+============
+
+The ECO stage of 8a81a66 on the routed stages of top_route_10 (release
+1.0), in a build folder of its own whose stages up to 5_3_fill are copies
+of that run's. Only the ECO stage's digest changed, so only 6_1_eco,
+6_final and the GDS were built again. All sessions ran on 8 threads.
+
+The ECO differs from top_route_10's in three ways (design review F9):
+
+- after each step of its repair, every net that the repair made or whose
+  pins it changed takes a placement estimate (eco_estimate_changed), where
+  top_route_10's repair had timed 2,555 such drivers with no wire;
+- its slew repair may not use BUFx2 to BUFx4, which had put BUFx2
+  repeaters on the release bus;
+- on paths with less than 50 ps of slack, every combinational driver with
+  more than 75 ps of output slew takes the size with twice its drive
+  (eco_setup_drive), 1,650 cells in its first round.
+
+Repair and route
+----------------
+
+The repair read much what top_route_10's had read, but now with wires on
+its own nets:
+
+.. code-block:: text
+
+   eco: clock after useful skew, slow, 6424 sinks, 395.7 to 539.5 ps, spread 143.9 ps
+   eco: drive round 1, 1199 endpoints under 50 ps, 1650 cells to a larger size
+   timing 6_1_eco_repair  slow  setup core_clk  wns -17.6 ps  tns -23.7 ps  failing 2 of 18292
+   timing 6_1_eco_repair  fast  hold  core_clk  wns  -1.0 ps  failing 1 of 25043
+   eco: 3969 cells added or resized
+   eco: 58790 nets to route again
+   eco: 483 nets keep the route stage's clock guides (305 pin bridges)
+
+The detailed route ended clean after 2 h 32 min (10 passes: 24,976,
+2,938, 1,987, 279, 66, 37, 5, 4, 4 and 0 violations; 27.1 GB peak). It ran
+beside the release run's sign-off and own checks, and was paused for about
+a minute while the sign-off's routing check held 10 GB.
+
+Final database
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Final stage (6_final), extracted
+     - top_route_10
+     - top_route_11
+   * - setup core_clk, SS
+     - -186.7 ps, 202 endpoints
+     - -100.4 ps, 98 endpoints
+   * - setup cfg_clk, SS
+     - -19.2 ps
+     - +67.6 ps
+   * - hold core_clk, SS
+     - -32.9 ps
+     - +8.6 ps
+   * - hold core_clk, FF
+     - -49.8 ps, 21 endpoints
+     - -5.1 ps, 4 endpoints
+   * - core_clk registers, SS
+     - 426.7 to 578.0 ps
+     - 422.3 to 558.6 ps
+   * - skew (registers and partition flops), SS and FF
+     - 151.2 and 110.5 ps
+     - 136.3 and 107.9 ps
+   * - own check clock_targets, skew with SRAM pins, SS and FF
+     - 175.9 and 138.8 ps
+     - 160.1 and 137.4 ps
+   * - own check flat_timing, func
+     - setup -186.7 ps (SS), hold -49.8 ps (FF)
+     - setup -100.4 ps (SS, 99 endpoints), hold -6.1 ps (FF, 18 endpoints)
+
+cfg_clk meets setup in flat timing too (+60.9 ps at SS), and the cfg_clk
+to core_clk hold keeps 10.2 ps at FF. The own checks on this database were
+flat_timing in func at SS and FF and clock_targets at SS and FF, run by
+scripts/run_own_check.sh; the shift mode was not run.
+
+The worst setup path now runs from rd_out[155] of bank 0's west upper SRAM
+(clock at 424.9 ps) to dsp_block[275], through the four merge stages and
+repeaters of BUFx3 to BUFx16f, with no data stage above 70 ps of slew. It takes
+1,428.6 ps against a required 1,328.3 ps: the run from bank 0 to the
+release register crosses about 470 um of the die in one core cycle, and
+the SRAM's clock is kept early for it (design review F8).
+
+Sign-off of this final database had not ended when this record was
+written. It is not the database handed on, which stays release 1.0's
+top_route_10.
+
+Next
+----
+
+- Sign-off and the shift-mode own checks on this final database, then a
+  release run from a clean checkout of the commit that carries it.
+- The release path from bank 0 still misses by 100 ps at SS, so the
+  remaining setup is the length of the bus in one cycle and no longer its
+  cells.

@@ -75,8 +75,11 @@ Final database
 
 cfg_clk meets setup in flat timing too (+60.9 ps at SS), and the cfg_clk
 to core_clk hold keeps 10.2 ps at FF. The own checks on this database were
-flat_timing in func at SS and FF and clock_targets at SS and FF, run by
-scripts/run_own_check.sh; the shift mode was not run.
+flat_timing in both modes at SS and FF and clock_targets at SS and FF, run
+by scripts/run_own_check.sh. In shift, flat timing misses hold by 53.7 ps
+at SS (32 endpoints) and 115.4 ps at FF (1,697 endpoints), against 40.8 and
+104.0 ps on top_route_10, on the partitions' Gray pointer paths of design
+review F7.
 
 The worst setup path now runs from rd_out[155] of bank 0's west upper SRAM
 (clock at 424.9 ps) to dsp_block[275], through the four merge stages and
@@ -92,8 +95,8 @@ top_route_10.
 Next
 ----
 
-- Sign-off and the shift-mode own checks on this final database, then a
-  release run from a clean checkout of the commit that carries it.
+- Sign-off of this final database, then a release run from a clean
+  checkout of the commit that carries it.
 - The release path from bank 0 still misses by 100 ps at SS, so the
   remaining setup is the length of the bus in one cycle and no longer its
   cells.

@@ -88,15 +88,38 @@ repeaters of BUFx3 to BUFx16f, with no data stage above 70 ps of slew. It takes
 release register crosses about 470 um of the die in one core cycle, and
 the SRAM's clock is kept early for it (design review F8).
 
-Sign-off of this final database had not ended when this record was
-written. It is not the database handed on, which stays release 1.0's
+Sign-off
+--------
+
+A full ``signoff run`` (no --record) on this final database, in its build
+folder, gave these misses in its slack and electrical checks, against
+release 1.0's:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.10035 ns, rd_out[155] of bank 0's west upper SRAM to dsp_block[275]; 98 of 18675 endpoints (-0.18666, 196)
+   fail output_setup/func/SS: -0.007928 ns, dsp_block[881]; 1 of 980 endpoints (-0.016052, 4)
+   fail hold/func/FF: -0.005112 ns, g_bank[2] bitmap[54] to held_ahead[2]; 4 of 18683 endpoints (-0.049768, 20)
+   fail hold/shift/FF: -0.023005 ns, scan_in[9] to u_receiver_0/scan_in[9]; 5 of 25540 endpoints (-0.049768, 21)
+   fail slew/func/SS: 16 pins over, worst 0.5182 ns at g_merge[2]'s _0298_/B (25 pins, 0.465 ns)
+
+Hold in func now misses only at FF, and SS and TT meet it. The shift hold
+misses are new in kind: the scan inputs' input delay is tied to a core_clk
+register's clock pin, and that register's clock moved later with the
+balance, while the ECO's hold repair works on the flow's constraints. The
+run's record check compares with the runs/signoff.csv of the commit it ran
+at, which holds other runs' figures, so its verdict cannot be PASS; the
+clocks, ir and routing checks had not ended when this record was written.
+This database is not the one handed on, which stays release 1.0's
 top_route_10.
 
 Next
 ----
 
-- Sign-off of this final database, then a release run from a clean
-  checkout of the commit that carries it.
+- The remaining sign-off checks of this final database, then a release
+  run from a clean checkout of the commit that carries it.
+- Hold on the scan inputs in shift, whose reference register moves with
+  the balance.
 - The release path from bank 0 still misses by 100 ps at SS, so the
   remaining setup is the length of the bus in one cycle and no longer its
   cells.

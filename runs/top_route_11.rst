@@ -103,10 +103,11 @@ release 1.0's:
    fail hold/shift/FF: -0.023005 ns, scan_in[9] to u_receiver_0/scan_in[9]; 5 of 25540 endpoints (-0.049768, 21)
    fail slew/func/SS: 16 pins over, worst 0.5182 ns at g_merge[2]'s _0298_/B (25 pins, 0.465 ns)
 
-Hold in func now misses only at FF, and SS and TT meet it. The shift hold
-misses are new in kind: the scan inputs' input delay is tied to a core_clk
-register's clock pin, and that register's clock moved later with the
-balance, while the ECO's hold repair works on the flow's constraints. The
+Hold in func now misses only at FF, and SS and TT meet it. In shift, the
+worst hold path now starts at a scan input, whose input delay is tied to
+the clock pin of a core_clk register (pending_q[46] of bank 0's window,
+475.4 ps at FF), so the ECO's clock changes move it; why the ECO's hold
+repair left it was not traced. The
 run's record check compares with the runs/signoff.csv of the commit it ran
 at, which holds other runs' figures, so its verdict cannot be PASS; the
 clocks, ir and routing checks had not ended when this record was written.
@@ -118,8 +119,8 @@ Next
 
 - The remaining sign-off checks of this final database, then a release
   run from a clean checkout of the commit that carries it.
-- Hold on the scan inputs in shift, whose reference register moves with
-  the balance.
+- Hold on the scan inputs in shift, whose reference register's clock the
+  ECO changes.
 - The release path from bank 0 still misses by 100 ps at SS, so the
   remaining setup is the length of the bus in one cycle and no longer its
   cells.

@@ -102,6 +102,10 @@ release 1.0's:
    fail hold/func/FF: -0.005112 ns, g_bank[2] bitmap[54] to held_ahead[2]; 4 of 18683 endpoints (-0.049768, 20)
    fail hold/shift/FF: -0.023005 ns, scan_in[9] to u_receiver_0/scan_in[9]; 5 of 25540 endpoints (-0.049768, 21)
    fail slew/func/SS: 16 pins over, worst 0.5182 ns at g_merge[2]'s _0298_/B (25 pins, 0.465 ns)
+   fail port_skew/func/SS/core_clk: 0.05876 ns (at most 0.044444), dsp_block[135]; 18 of 943 (0.060631, 30)
+   fail port_skew/func/TT and FF/core_clk: 8 and 3 of 943 over (20 and 8)
+   fail slew/func/TT (clocks): 74.576 ps (at most 60), g_bank[2].g_group[1] select copy; 6 of 6536 pins (79.281 ps, 6)
+   pass ir, constrained, exceptions, sdc, corners, macros, drc, lvs, grid, crossings
 
 Hold in func now misses only at FF, and SS and TT meet it. In shift, the
 worst hold path now starts at a scan input, whose input delay is tied to
@@ -110,7 +114,7 @@ the clock pin of a core_clk register (pending_q[46] of bank 0's window,
 repair left it was not traced. The
 run's record check compares with the runs/signoff.csv of the commit it ran
 at, which holds other runs' figures, so its verdict cannot be PASS; the
-clocks, ir and routing checks had not ended when this record was written.
+routing check had not ended when this record was written.
 This database is not the one handed on, which stays release 1.0's
 top_route_10.
 

@@ -41,6 +41,7 @@ module deskew_control #(
   logic                            marker_slot;
   logic                            markers_aligned;
   logic                            slot_fail;
+  logic                            read_enable;
 
   function automatic logic [ADDRESS_WIDTH-1:0] advance(input logic [ADDRESS_WIDTH-1:0] address);
     if (address == LAST_ADDRESS) begin
@@ -95,9 +96,19 @@ module deskew_control #(
     always_ff @(posedge clk) begin
       if (search_pass) begin
         read_address[l] <= seen[l] ? marker_address[l] : write_address;
-      end else if (valid) begin
+      end else if (read_enable) begin
         read_address[l] <= advance(read_address[l]);
       end
+    end
+  end
+
+  // A word is read in the cycle after its write, whatever valid does then,
+  // so the last word before a pause leaves without waiting for the next.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
+    end else begin
+      read_enable <= valid;
     end
   end
 
@@ -105,7 +116,7 @@ module deskew_control #(
   always_ff @(posedge clk) begin
     if (search_pass) begin
       position <= 7'd2;
-    end else if (valid) begin
+    end else if (read_enable) begin
       position <= position + 1'b1;
     end
   end
@@ -114,7 +125,7 @@ module deskew_control #(
     if (!rst_n) begin
       aligned_valid <= 1'b0;
     end else begin
-      aligned_valid <= valid;
+      aligned_valid <= read_enable;
     end
   end
 

@@ -18,8 +18,11 @@ module retx_sender (
   // group's bits are registered in one cycle and the oldest is sent in the
   // next, so a group is looked at again while it still has requests. New
   // requests restart the scan at the head so that the oldest leave first.
+  // In the cycle after a restart the second stage still holds the group
+  // registered before it, so that group may not move the first stage on.
   logic [3:0] group;
   logic       at_head_group;
+  logic       restarted;
 
   // entry 4*row + bank holds the window number whose low eight bits equal it
   logic [15:0] group_bits;
@@ -87,12 +90,14 @@ module retx_sender (
     if (!rst_n) begin
       group <= 4'd0;
       at_head_group <= 1'b0;
+      restarted <= 1'b0;
       last_sent <= 16'd0;
     end else begin
+      restarted <= restart;
       if (restart) begin
         group <= head[7:4];
         at_head_group <= 1'b1;
-      end else if (!send) begin
+      end else if (!send && !restarted) begin
         group <= seen_group + 4'd1;
         at_head_group <= 1'b0;
       end

@@ -97,10 +97,12 @@ module window_bank #(
   logic        write_now;
   logic        final_eval;
 
-  // A flit whose number belongs to another module is dropped before any
-  // check, so that it can neither be written nor move the module's state.
+  // A flit whose lane 0 CRC passes and whose number belongs to another
+  // module is dropped before any check, so that it can neither be written
+  // nor move the module's state. A lane 0 failure leaves no part of the
+  // number trusted, so it is checked as the module's own.
   assign arrival = flit_valid & ~skip_eval;
-  assign foreign = flit_seq[1:0] != 2'(BANK);
+  assign foreign = lane0_good & (flit_seq[1:0] != 2'(BANK));
   assign evaluate = arrival & ~foreign;
   assign seq_row = flit_seq[7:2];
   assign distance = flit_seq - head - {11'd0, release_now};

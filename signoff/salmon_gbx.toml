@@ -85,9 +85,10 @@ modes = ["shift"]
 reason = "raw resets enter only reset_sync chains, here and inside the partitions"
 
 [[crossing]]
-scheme = "static"
+scheme = "other"
 from = ["lane_enable"]
-reason = "LANE_ENABLE changes only by software while its lanes are idle, and each partition takes its eight bits through sync_cell on its rxclk"
+to = ["u_receiver_*.lane_enable*"]
+reason = "LANE_ENABLE is an asynchronous level from cfg_clk, written at any time and set to all ones by cfg_rst_n; it reaches only the partitions' lane_enable pins, and each partition synchronizes every bit through a sync_cell of its own on its rxclk, which its own crossings check covers as a synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -169,7 +169,7 @@ At power-up, with every clock running, all six resets are asserted together and 
      - 12 ns
      - Released in any order
 
-A reset acts only on running clocks. When a module's rxclk is stopped during a core reset, phy{m}_rst_n must be asserted before that clock restarts and held for at least 8 ns of running clock. cfg_rst_n abandons any AXI transaction under way. After scan shifting the state of the block is arbitrary, so all resets are applied before functional use.
+A reset acts only on running clocks. When a module's rxclk is stopped during a core reset, phy{m}_rst_n must be asserted before core_rst_n is released and held until that clock has run for at least 8 ns. The core reset clears the read side of the module's elastic buffer but not the write side, and the read side would otherwise send stale half-flits as soon as core_rst_n is released. After a stop of a module's rxclk longer than 1 us, phy{m}_rst_n must be asserted before the clock restarts and held for at least 8 ns of running clock. The flits left in the module's receive pipeline are otherwise delivered when the clock restarts, and once the head has moved 2,048 numbers on (1.82 us at one release per core cycle) their numbers can fall in the jump class or back in the window. cfg_rst_n abandons any AXI transaction under way. After scan shifting the state of the block is arbitrary, so all resets are applied before functional use.
 
 Pin sides and orders
 --------------------
@@ -293,10 +293,10 @@ What the PHY must provide
 -------------------------
 
 - One forwarded clock per module at 1.000 GHz, with the module's data changing from 100 to 350 ps after its rising edge at the pins.
-- At most DESKEW_DEPTH words (4 ns as built) of skew between the lanes of one module at the pins. Skew between modules is free.
-- rx_valid high in every cycle that carries words. A cycle with rx_valid low pauses all eight lanes of the module together.
+- At most DESKEW_DEPTH words (4 ns as built) of skew between the lanes of one module at the pins, and at most 3.5 ns between modules, so that a flit stays inside the reorder buffer's guard when the flits of its module before it are lost (specification, Reorder and release).
+- rx_valid high in every cycle that carries words. A cycle with rx_valid low carries no word on any lane of the module, so the PHY pauses all eight lanes together.
 - The flit format of the interface specification, with a marker flit in every 32nd slot of each module and idle flits in the slots that carry no data.
-- Data flit s on module s mod 4, with each module's data flits ascending by 4. A flit on the wrong module is dropped and counted in DROPPED.
+- Data flit s on module s mod 4, with each module's data flits ascending by 4. A good flit on the wrong module is dropped and counted in DROPPED.
 - The retransmit sideband taken on core_clk within the 400 ps output budget, at most one request per cycle with no handshake. Each request is answered by sending that flit again on its module in the next free non-marker slot, ahead of new data. A request for a number that the PHY has not sent yet, or no longer holds, must be ignored. A request after a lane 0 failure can name a module's expected number before the sender reaches it, and a request can also name a number that has already been answered. One lane 0 failure can request every number that its module is missing in the 256 entries, up to 64, and a number can be requested several times before its answer arrives. The block sends no request for a number outside the 256 entries ahead of its head.
 - An answer fast enough to beat the 200 ns timer. The gap is seen about 4 ns after the missing flit's turn begins and the request leaves four core cycles after the check, about 3.6 ns later. The resent flit then takes 4 ns on the link and up to 11.5 ns from its last word at the pins to its bitmap bit. This leaves the PHY about 176 ns from retx_valid to the first word of the resent flit at the pins, including its wait for a slot, less 0.89 ns for each request that leaves ahead of it in a burst.
 - One reset per module (phy{m}_rst_n), asynchronous, held for at least 8 ns with its rxclk and core_clk running.

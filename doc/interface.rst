@@ -187,7 +187,7 @@ Inputs captured on rxclk are taken on its falling edge. Every other register at 
      - 48
      - scan_clk, rising
      - west
-     - Chain outputs, same numbering
+     - Chain outputs, same numbering, tied low in the RTL and connected by the stitching
 
 The pin orders along each edge are given in the integration notes.
 
@@ -314,7 +314,7 @@ The partition has no parameter override at the top, so DESKEW_DEPTH keeps its RT
 Flit format
 -----------
 
-A flit is four words on each of a module's eight lanes, 1,024 bits. Lane l word w is rx_data[32l+31:32l] in the w-th cycle of the flit in which rx_valid is high. A cycle with rx_valid low carries no word on any lane and is skipped by the whole receive pipeline, so it does not count in word or skew figures.
+A flit is four words on each of a module's eight lanes, 1,024 bits. Lane l word w is rx_data[32l+31:32l] in the w-th cycle of the flit in which rx_valid is high. A cycle with rx_valid low carries no word on any lane and writes nothing into the deskew FIFOs, so it does not count in word or skew figures. The aligned read advances one word in the cycle after each write, whatever rx_valid does then, so a word received on all eight lanes goes on through the CRC check, the half-flit packing and the elastic buffer without waiting for rx_valid.
 
 Header
 ~~~~~~
@@ -466,7 +466,7 @@ Each lane of a module has a deskew FIFO of DESKEW_DEPTH + 1 words (D + 1, with D
 
 A skew of D + 1 words or more never aligns. status_aligned then stays low and event_realign pulses once for each failed attempt. A single bit error in a marker flit while LOCKED costs a realignment, because every lane must match exactly.
 
-While any of the module's eight synchronized lane_enable bits is 0, the controller is held in SEARCH with status_aligned low and no half-flits leave. Enabling all eight lanes starts a fresh search. A search meets a marker within one marker period and CHECK takes one more, so a module locks within about 256 ns of the start of a search. The data flits between the two markers are not delivered.
+While any of the module's eight synchronized lane_enable bits is 0, the controller is held in SEARCH with status_aligned low and no half-flits leave. Disabling a lane gives no event_realign pulse. Enabling all eight lanes starts a fresh search. A search meets a marker within one marker period and CHECK takes one more, so a module locks within about 256 ns of the start of a search. The data flits between the two markers are not delivered.
 
 Half-flit port
 --------------
@@ -522,9 +522,9 @@ Tracking and release
 
 The tracker keeps the head (the next number to release), a bitmap of 256 received bits indexed by s[7:0], a request-pending bit for each of the same 256 entries, one expected number per module, a jump candidate and the head's timer. The head is either synchronized or unsynchronized. It is unsynchronized after core reset, after a confirmed jump and after the head stops (below), and STATUS bit 8 shows which.
 
-A module is enabled in the tracker's view while all eight of its LANE_ENABLE bits are set and its status_aligned is high, taken through one core_clk register. The view decides the disabled-module release, the request mask and the reload of the expected number. An arriving flit is not checked against it. Flits reach the tracker only from a writer, whose first-half flag is cleared while status_aligned is low, so a module that has lost alignment delivers nothing. A flit that arrives after its LANE_ENABLE bits are cleared but before its partition's status_aligned falls (a few rxclk and core_clk cycles) is handled as from an enabled module. A flit whose number does not belong to its module (s[1:0] differs from m) is dropped before any check and counted in DROPPED when its CRCs are good, or in CRC_ERRORS otherwise. It is not written, sets no head and moves no expected number.
+A module is enabled in the tracker's view while all eight of its LANE_ENABLE bits are set and its status_aligned is high, taken through one core_clk register. The view decides the disabled-module release, the request mask and the reload of the expected number. An arriving flit is not checked against it. Flits reach the tracker only from a writer, whose first-half flag is cleared while status_aligned is low, so a module that has lost alignment delivers nothing. A flit that arrives after its LANE_ENABLE bits are cleared but before its partition's status_aligned falls (a few rxclk and core_clk cycles) is handled as from an enabled module.
 
-A flit is good when all eight lane CRCs pass. Only a flit whose lane 0 CRC passes has a trusted sequence number.
+A flit is good when all eight lane CRCs pass. Only a flit whose lane 0 CRC passes has a trusted sequence number, bits 1:0 included. A flit with a trusted number that does not belong to its module (s[1:0] differs from m) is dropped before any check and counted in DROPPED when its other lanes pass, or in CRC_ERRORS otherwise. It is not written, sets no head and moves no expected number. A flit whose lane 0 CRC fails is handled as the module's own, under the lane 0 rules of Retransmit requests.
 
 Distance classes
 ~~~~~~~~~~~~~~~~
@@ -598,7 +598,7 @@ Each module keeps the number it expects next. The expected number moves only on 
    * - 2048 to 4095
      - A retransmission. It is handled by the distance classes and moves nothing.
 
-The expected number also follows the head. When the head releases a module's expected number n, as data or as an erasure, the expected number moves to n + 4. A flit of the module checked in the cycle of that release is compared with n + 4, as the distance classes use the head after the release. A loaded expected number therefore lies 0 to 259 past the head after the cycle's release, and never behind it. A module whose numbers are erased while none of its flits arrive (for example when its rxclk stops with status_aligned high) resumes with a gap from its first number at or after the head, however long it was silent. A first flit at exactly that number counts no gap, because the numbers before it were released and not skipped.
+The expected number also follows the head. When the head releases a module's expected number n, as data or as an erasure, the expected number moves to n + 4. A flit of the module checked in the cycle of that release is compared with n + 4, as the distance classes use the head after the release. A loaded expected number therefore lies 0 to 259 past the head after the cycle's release, and never behind it. A module whose numbers are erased while none of its flits arrive (for example when its rxclk stops for up to 1 us with status_aligned high) resumes with a gap from its first number at or after the head, however long it was silent. A first flit at exactly that number counts no gap, because the numbers before it were released and not skipped.
 
 The expected number is unloaded after reset, after every cycle in which the head is unsynchronized and for as long as the module is disabled in the tracker's view. The first flit that would move it then loads it to s + 4 with no requests. A module is reloaded in this way after it is re-enabled or realigned and after every head setting, and a flit that arrives in the cycle of the re-enable causes no gap request. A flit checked under the old head in the cycle before the head becomes unsynchronized leaves the expected number unloaded as well.
 
@@ -630,7 +630,9 @@ A flit whose lane 0 CRC fails may be a new flit of its module or a retransmissio
 
 The search takes one row of the module's bank per cycle, so the last row of a full search is visited in C + 65. The search starts past a row released in C + 1, and the head moves at most one row of a bank in four cycles, so the search stays ahead of it. A new lane 0 failure of the module restarts its search from the head with its own E. With no expected number, every failure requests the same oldest missing number again until its flit arrives or it is released, so the PHY sees repeated requests for one number.
 
-The requests are sent by a two-stage scan over groups of 16 entries (four rows of all four banks), starting from the head's group. The first stage registers the pending bits of one group, and the second sends the entry of that group nearest the head, one request per core cycle on retx_valid and retx_seq. A group with no pending bit takes two cycles. A gap, a flit's own number, the E of a lane 0 failure and the first row found by a search each restart the scan at the head's group, so the pending number nearest the head leaves first. The later rows of a search do not restart it, because they lie further from the head, and a scan that has passed them picks them up on its next round of the 16 groups. A request leaves on retx_valid at the earliest four core cycles after the check of the flit that raised it.
+The requests are sent by a two-stage scan over groups of 16 entries (four rows of all four banks), starting from the head's group. The first stage registers the pending bits of one group, and the second sends the entry of that group nearest the head, one request per core cycle on retx_valid and retx_seq. A group with no pending bit takes two cycles. A gap, a flit's own number, the E of a lane 0 failure and the first row found by a search each restart the scan at the head's group. The first stage registers that group in the cycle after the restart, and the second stage takes it over one cycle later. In between, the second stage still holds the group registered before the restart and can send one more of its entries, but it does not move the first stage on. The pending number nearest the head then leaves next. In the head's group the entries 241 to 255 past the head are left out after a restart, and a later round that reaches the group without a restart sends them first. The later rows of a search do not restart it, because they lie further from the head, and a scan that has passed them picks them up on its next round of the 16 groups. A request leaves on retx_valid at the earliest four core cycles after the check of the flit that raised it.
+
+Without a new restart, a pending request leaves within one round of the scan, which takes two cycles for each group and one more for each request sent. A request pending at a restart leaves on retx_valid at most 4 + 2G + N core cycles after the check that caused the restart. G is the number of groups that the scan passes before reaching the request (16 for an entry 241 to 255 past the head in the head's group), and N the number of requests sent before it. Each restart begins a new round at the head's group, so requests further from the head wait while new causes keep arriving.
 
 A pending bit is cleared when its request is sent, when its flit is accepted, when the number is released, while the head is unsynchronized and while its module is disabled in the tracker's view. No request is sent for a disabled module. A request can leave in the cycle its flit is accepted, which sends one needless request. Its answer is dropped as a duplicate.
 
@@ -652,7 +654,7 @@ The tracker acts on each merged flit in two cycles. C is the cycle in which the 
    * - C
      - The release reads the head's row. Every flit is classed against the head as after that release. Rows with a clear bit in banks not being read are written. With the head unsynchronized, the lowest-numbered good flit sets the head. A flit accepted at the head makes the next cycle's release.
    * - C + 1
-     - Accepted flits set their bitmap bits and are forwarded to the release view, held writes are done, expected numbers move, pending bits are set, jump candidates are compared, and the events are counted.
+     - Accepted flits set their bitmap bits and are forwarded to the release view, held writes are done, expected numbers move, pending bits are set, jump candidates are compared, and the events are raised.
    * - C + 1 and later
      - A lane 0 failure searches one row per cycle. The sender scans the pending bits.
 
@@ -778,7 +780,7 @@ Counters
 
 The counters are 16 bits, saturate at 0xFFFF and read as zero-extended 32-bit values. They count on core_clk, so no single-cycle event is missed, and they are read over the synchronous core_clk to cfg_clk path. When several events for one counter occur in the same core cycle (DROPPED and GAPS can take one from each module), all of them are counted. Core reset clears every counter. cfg_rst_n clears none.
 
-A COUNTER_CLEAR write at cfg_clk edge E clears the selected counters at the first core_clk edge after E. An event in the core cycle that ends with that edge is lost, because the clear wins, and an event in the next cycle is counted. A read sampled at edge E returns the count after the core_clk edge before E.
+A COUNTER_CLEAR write at cfg_clk edge E clears the selected counters at the second core_clk edge after E. An event counts at the core_clk edge that ends the cycle after its own, so an event of the cycle that ends with the first core_clk edge after E is lost, because the clear wins, and an event of the next cycle is counted. A request counts at the second core_clk edge after the one that raises its retx_valid, an erasure at the edge that raises its dsp_valid, and the events of a check in cycle C at the edge that ends C + 2. A read sampled at edge E returns the count after the core_clk edge before E.
 
 Simultaneous requests
 ---------------------
@@ -843,7 +845,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
 Resets
 ------
 
-Every reset is active low and asserted asynchronously. In each domain it clears, a reset_sync makes both the assertion and the release synchronous. Its input clears the first two flops at once, and the following plain flop samples this change, so one edge may be lost to the synchronizer. The reset_sync output therefore asserts at the second or third edge of its clock, and the logic behind it is cleared at the latest by the fourth edge. After the release the output rises after the fourth edge, or the fifth when the first falls in the synchronizer's aperture, and the logic acts from the next edge. A reset acts only while the clocks of the domains it clears are running.
+Every reset is active low and asserted asynchronously. In each domain it clears, a reset_sync makes both the assertion and the release synchronous. Its input clears the first two flops at once, and the following plain flop samples this change, so one edge may be lost to the synchronizer. The reset_sync output therefore asserts at the second or third edge of its clock, and the logic behind it is cleared at the latest by the fourth edge. After the release the output rises after the fourth edge, or the fifth when the first falls in the synchronizer's aperture, and the logic acts from the next edge. A reset acts only while the clocks of the domains it clears are running. A module whose rxclk is stopped needs phy{m}_rst_n as given in the integration notes (Reset sequencing).
 
 No port accepts a transfer while the logic behind it is in reset. From the edge at which the reset takes effect until the logic leaves reset, dsp_valid, retx_valid and hf_valid are low, the AXI ready signals are low, and the PHY input is ignored. In the three cycles before the reset takes effect, a transfer already under way may still appear.
 
@@ -862,7 +864,7 @@ Each reset alone
      - The top and the other modules. status_aligned of module m falls, its writer's first-half flag is cleared and the tracker sees the module disabled, so its numbers at the head are erased as their turns begin. After the release the module searches, locks and is reloaded with no requests.
    * - core_rst_n
      - The tracker (head unsynchronized, bitmap, pending bits, expected numbers, candidate, timer), the flit writers, the release stage, all counters, and in every partition both sides of the elastic buffer, the event toggles and halfflit_out.
-     - Alignment and status_aligned of every module, LANE_ENABLE and the AXI slave. STATUS bit 8 reads 0 and the counters read 0. After the release the first accepted flit sets the head, and no flit after it is lost.
+     - Alignment and status_aligned of every module, LANE_ENABLE and the AXI slave. STATUS bit 8 reads 0 and the counters read 0. After the release the first accepted flit sets the head. A late answer to a request made before the reset can be that flit. The head is then set behind the stream, and the numbers between are erased unless their flits arrive again. If the stream lies 256 or more past the new head, at least two of its flits are dropped as a jump before the head is set again.
    * - cfg_rst_n
      - The AXI slave state and LANE_ENABLE (to all ones).
      - The counters and everything on core_clk and rxclk. Modules whose lanes were disabled start a search. A transaction under way is abandoned, so the AXI master must be reset with the slave.

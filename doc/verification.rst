@@ -17,7 +17,7 @@ Testbench
    * - tb/salmon_tb_pkg.sv
      - Sender controls, lost and damaged flits, requests to ignore, counts kept by the bench
    * - tb/salmon_phy_model.sv
-     - One sender per module. A marker in every 32nd slot, data flits of its own numbers, retransmission of a requested flit in the next free slot, lane skew, words with rx_valid low, a stopped rxclk, flits placed at a chosen time, and flits of any header type
+     - One sender per module. A marker in every 32nd slot, data flits of its own numbers, retransmission of a requested flit in the next free slot, lane skew, words with rx_valid low, a stopped rxclk, flits placed at a chosen time with an optional rx_valid pause after their last word, and flits of any header type
    * - tb/salmon_axil_master.sv
      - AXI4-Lite master with a protocol monitor (readies low in reset, responses held until taken, one cycle from handshake to response)
    * - tb/salmon_checker.sv
@@ -36,7 +36,7 @@ Counters are read at checkpoints on a drained link, where each change must equal
 Runs
 ----
 
-The wall times are from one ``make sim`` on the shared build machine and vary with its load. All twelve runs take about 14 s together. ``make sim`` starts resets from random register and SRAM contents (``+verilator+rand+reset+2``, seed ``SIM_SEED``, 1 by default), while the sign-off command starts every RTL run from zeros and runs the netlists from three random starts and from all ones.
+The wall times are from one ``make sim`` on the shared build machine and vary with its load. All twelve runs take about 6.7 s together. ``make sim`` starts resets from random register and SRAM contents (``+verilator+rand+reset+2``, seed ``SIM_SEED``, 1 by default), while the sign-off command starts every RTL run from zeros and runs the netlists from three random starts and from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -48,51 +48,51 @@ The wall times are from one ``make sim`` on the shared build machine and vary wi
      - Checks
    * - workload
      - 5 us
-     - 0.4 s
+     - 0.17 s
      - Every link at full rate with the four rxclks in phase for 4,000 core cycles. Prints FIGURE blocks_per_kcycle (861, at least 814 needed), and no erasure after start-up
    * - latency
-     - 2 us
-     - 0.2 s
-     - 40 single flits on an idle link. Prints FIGURE latency_cycles (12), with 11 to 12 core cycles expected in RTL and at most 18 allowed
+     - 4 us
+     - 0.12 s
+     - 40 single flits on an idle link, then single flits each followed by rx_valid low for 1 to 70 rxclk cycles from the edge after the flit's last word, one on each module for each pause. Prints FIGURE latency_cycles (12) over both, with 11 to 12 core cycles expected in RTL and at most 18 allowed for every flit
    * - skew
      - 6 us
-     - 0.5 s
+     - 0.23 s
      - Lane skew of exactly DESKEW_DEPTH words aligns, one word more never does and counts REALIGN. One damaged marker costs one realignment. New skews on every module while locked make each one realign. Words with rx_valid low while lane 0 leads the latest lane by the full depth. Skews changed while every lane is disabled, after which the fresh search must not fail (REALIGN exactly 0)
    * - errors
-     - 9 us
-     - 0.8 s
-     - CRC errors on lane 0 and on other lanes, damaged retransmissions, lost flits, gaps and timeouts, back-to-back errors, a 20 ns burst that needs 20 requests, oldest first. A lane 0 failure on every module that finds an older loss three rows past the head. Every entry of the group after a waiting head requested within 60 cycles. A lane 0 failure with the expected number not yet sent, and with the expected number beyond the guard. Words with rx_valid low on every module, a flit on the wrong module, and core_clk held until the elastic buffers overflow
+     - 13 us
+     - 0.59 s
+     - CRC errors on lane 0 and on other lanes, damaged retransmissions, lost flits, gaps and timeouts, back-to-back errors, a 20 ns burst that needs 20 requests, oldest first. A lane 0 failure on every module that finds an older loss three rows past the head. Every entry of the group after a waiting head requested within 60 cycles. A lane 0 failure with the expected number not yet sent, and with the expected number beyond the guard. Words with rx_valid low on every module and a flit on the wrong module. On each module a lost flit whose retransmission fails on lane 0 with header bits 1:0 naming another module, which must be requested again before its release and delivered as data, then two flits with lane 0 intact and another module's number, one good and one with lane 3 failed, dropped with no request and no gap (DROPPED exactly 4, CRC_ERRORS exactly 1 on each module). Twelve gaps at full rate in which numbers E, E + 4 and E + 8 of module m (E mod 16 = m) are lost in one group of 16 entries, whose three requests must leave on retx_valid in consecutive core cycles. Last, core_clk held until the elastic buffers overflow
    * - rxstop
      - 10 us
-     - 0.8 s
+     - 0.36 s
      - Module 2's rxclk stopped in mid-traffic (three quarters delivered, one quarter erased), then every PHY reset held for 1 us. A single flit held 240 or more past a missing head releases it at once, with the flit in each bank and at exactly 240, while one at 239 leaves the head to its timer. An older flit of the same bank arriving during a guard release does not end it. A guard flit with lane 3 failed is requested and then written in the guard
    * - race
      - 17 us
-     - 1.4 s
+     - 0.63 s
      - A retransmission swept over the cycles around its own timeout, and a flit 256 ahead against the read of its row. core_clk held for 4 to 6.75 ns sixteen times, with no drop and no request. A jump confirmed while the head has waited about 200 cycles, with the flit that sets the new head swept over the cycles after the confirmation, so that the new head starts a turn of its own
    * - enable
      - 22 us
-     - 1.5 s
+     - 0.65 s
      - A module disabled for 10 us and re-enabled with a CRC error during recovery, phy0_rst_n alone in mid-traffic, every module disabled for 5 us, and each lane alone disabled on every module
    * - resets
      - 12 us
-     - 1.2 s
+     - 0.55 s
      - Every reset at its minimum length. Start-up from a random state with all resets together. Each reset alone in mid-traffic with an access in the first cycle after it (a counter read after a core reset, a STATUS read after each PHY reset, which must show the module unaligned and disabled, and a read and a write after a cfg reset). A core reset at every phase of a flit, and one alone while the head waits with flits held, a request is pending and a jump candidate is kept, after which a flit 16 from that candidate must not confirm a jump. Sixteen PHY resets, four on each module at four words of its flit and four rxclk phases. A cfg reset from the cycle before a write or read starts to four cycles after its handshake, and in every cycle of a COUNTER_CLEAR write, where the count must stay when the reset acts before the handshake and be cleared when it follows the handshake. All resets at once from a disturbed state. After a core reset, lane 0 failures and a good flit from far behind the head leave module 0's expected number unloaded, so that no gap follows
    * - axil
      - 6 us
-     - 0.6 s
+     - 0.23 s
      - Reset values, read-only and unmapped writes, wstrb, AW before W and W before AW, a read and a write accepted together, every counter moved by link events and cleared bit by bit. scan_mode with the functional clocks stopped gives scan_clk to the slave, the counters and each partition
    * - header
      - 10 us
-     - 0.7 s
+     - 0.38 s
      - Marker patterns in data beside a marker (C2), three marker words before every marker slot on one lane of each module, header bit errors (C1), a header type error, stray flits, and a sender jump. Jump candidates 17 apart never confirm, while 16 above and 16 below do. Reserved and idle headers on flits that carry a number and samples. A lane disabled in the middle of a flit with only idle flits after the realignment, which must deliver nothing and leave the head unsynchronized
    * - counters
      - 73 us
-     - 4.8 s
+     - 2.41 s
      - COUNTER_CLEAR of RETX_REQUESTS in the middle of bursts of requests, where a request in the cycle that ends at the clearing edge is lost and one in the next cycle is counted. DROPPED driven past 65,535 by flits far behind the head, read as 0xFFFF and held there, then cleared
    * - link_rules
      - 9 us
-     - 0.9 s
+     - 0.41 s
      - Rules L4, O1 and L2 of the protocol model. On each module a retransmission fails on lane 0 while an older number of the module is lost for good, and must be requested again and delivered. A lane 0 failure with the expected number beyond the guard must request every missing number of the module up to the guard. Module 3 loses its expected number, chosen with bit 6 set, and its next flit fails on lane 0, after which that number alone must be requested and then delivered. A lane 0 failure before the module's first trusted flit, after a re-enable and after a core reset, must request the module's oldest missing number. Module 1's rxclk stops for 2.4 us with status_aligned high, and a flit that the module loses after it restarts must be requested
 
 Model counterexamples

@@ -666,6 +666,8 @@ module salmon_gbx_tb;
   // single flits on an idle link
   task automatic test_latency();
     seq_t s;
+    int single_worst;
+    int pause_worst;
     bring_up(12'd100, 20.0, 20.0, 20.0, 0);
     drain();
     latency_on = 1;
@@ -677,7 +679,7 @@ module salmon_gbx_tb;
       run_ns(4.0);
     end
     latency_on = 0;
-    $display("FIGURE latency_cycles %0d", latency_worst);
+    single_worst = latency_worst;
     $display("latency from %0d to %0d core cycles", latency_best, latency_worst);
     if (latency_best < 11 || latency_worst > 12)
       report_error($sformatf("latency from %0d to %0d core cycles, 11 to 12 expected in RTL", latency_best, latency_worst));
@@ -687,6 +689,9 @@ module salmon_gbx_tb;
       report_error($sformatf("latency %0d core cycles, at most 18 allowed", latency_worst));
     expect_requests(0, 0);
     checkpoint("latency");
+
+    pause_latency(pause_worst);
+    $display("FIGURE latency_cycles %0d", single_worst > pause_worst ? single_worst : pause_worst);
   endtask
 
   // skew of DESKEW_DEPTH words aligns, one more never does
@@ -1045,6 +1050,9 @@ module salmon_gbx_tb;
     expect_requests(0, 0);
     expect_range(CNT_DROPPED, 1, 1);
     checkpoint("wrong module");
+
+    lane0_foreign_bits();
+    request_scan();
 
     // core_clk held so that the elastic buffers overflow
     for (int m = 0; m < 4; m++)
@@ -2557,6 +2565,149 @@ module salmon_gbx_tb;
     expect_range(CNT_GAPS, 0, 4);
     expect_range(CNT_RETX, 0, 160);
     checkpoint("module silent for 2,400 numbers");
+  endtask
+
+  // a resent flit fails on lane 0 with header bits 1:0 of another module
+  // The flit has no trusted number, so it must raise its own module's lane 0 requests.
+  task automatic foreign_bits_on_failed_copy(int m, logic [1:0] mask);
+    seq_t lost_number;
+    longint failed_cycle;
+    longint request_at;
+    real deadline;
+    string outcome_text;
+    lost_number = ahead(m, 3);
+    lost[lost_number] = 1;
+    add_damage(lost_number, 1, 0, 0, {30'd0, mask});
+    deadline = $realtime + 600.0;
+    while (!(sent[lost_number] && attempts[lost_number] >= 2) && $realtime < deadline)
+      #1.0;
+    if (!(sent[lost_number] && attempts[lost_number] >= 2)) begin
+      report_error($sformatf("retransmission of %0d not sent", lost_number));
+      return;
+    end
+    failed_cycle = cycle_at(last_word_ns[lost_number]);
+    wait_out(lost_number, 1200.0, "number whose copy failed on lane 0 with foreign bits");
+    request_at = request_cycle(lost_number, failed_cycle);
+    outcome_text = release_erasure[lost_number] ? "erased" : "delivered";
+    $display("%0.3f ns: module %0d, copy of %0d failed on lane 0 with bits 1:0 reading %0d, requested again %0d cycles after its last word, %s",
+             $realtime, m, lost_number, lost_number[1:0] ^ mask, request_at < 0 ? -1 : request_at - failed_cycle,
+             outcome_text);
+    if (request_at < 0 || request_at > release_cycle[lost_number])
+      report_error($sformatf("%0d not requested again after its copy failed on lane 0 with header bits 1:0 reading %0d",
+                             lost_number, lost_number[1:0] ^ mask));
+    if (release_erasure[lost_number])
+      report_error($sformatf("%0d erased after its copy failed on lane 0 with header bits 1:0 reading %0d",
+                             lost_number, lost_number[1:0] ^ mask));
+    run_ns(60.0);
+  endtask
+
+  // lane 0 failures with foreign bits are the module's own, intact foreign flits are dropped
+  task automatic lane0_foreign_bits();
+    logic [1:0] masks [4] = '{2'd2, 2'd2, 2'd1, 2'd3};
+    for (int m = 0; m < 4; m++) begin
+      /*verilator unroll_disable*/
+      foreign_bits_on_failed_copy(m, masks[m]);
+    end
+    for (int m = 0; m < 4; m++)
+      allow_requests(m, 200.0);
+    expect_range(CNT_GAPS, 4, 4);
+    expect_requests(8, 16);
+    checkpoint("lane 0 failure with foreign bits");
+
+    // two flits on each module with lane 0 intact and another module's number, the second with lane 3 failed
+    for (int m = 0; m < 4; m++)
+      send_on(m, ahead((m + 1) % 4, 4), $realtime + 6.0);
+    run_ns(60.0);
+    // A foreign copy keeps the sender's attempt count of its number, which an earlier phase can have moved.
+    for (int m = 0; m < 4; m++) begin
+      add_damage(ahead((m + 2) % 4, 6), attempts[ahead((m + 2) % 4, 6)], 3, 1, 32'h0000_0200);
+      send_on(m, ahead((m + 2) % 4, 6), $realtime + 6.0);
+    end
+    run_ns(100.0);
+    for (int m = 0; m < 4; m++)
+      expect_range(CNT_CRC + m, 1, 1);
+    expect_range(CNT_DROPPED, 4, 4);
+    expect_range(CNT_GAPS, 0, 0);
+    expect_requests(0, 0);
+    checkpoint("foreign flits with lane 0 intact");
+  endtask
+
+  // single flits, each followed by a pause of rx_valid
+  // The pause starts at the rxclk edge after the flit's last word, and latency is measured as for single flits.
+  task automatic pause_latency(output int worst);
+    int pauses [8] = '{1, 2, 3, 5, 8, 17, 35, 70};
+    seq_t s;
+    drain();
+    worst = 0;
+    foreach (pauses[i]) begin
+      /*verilator unroll_disable*/
+      latency_worst = 0;
+      latency_best = 1000;
+      latency_flits = 0;
+      latency_on = 1;
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        s = chk_last + 12'd1;
+        special_pause[s[1:0]] = pauses[i];
+        send_at(s, $realtime + 6.0 + real'($urandom % 4000) / 1000.0);
+        wait_released(s, 300.0 + real'(pauses[i]), "flit before a pause");
+        run_ns(4.0 + real'(pauses[i]));
+      end
+      latency_on = 0;
+      $display("pause of %0d rxclk cycles: latency from %0d to %0d core cycles", pauses[i], latency_best, latency_worst);
+      if (latency_flits < 4)
+        report_error($sformatf("pause of %0d rxclk cycles: latency measured on %0d flits only", pauses[i], latency_flits));
+      if (latency_worst > 18)
+        report_error($sformatf("pause of %0d rxclk cycles: latency %0d core cycles, at most 18 allowed", pauses[i],
+                               latency_worst));
+      else if (latency_worst > 12)
+        report_error($sformatf("pause of %0d rxclk cycles: latency %0d core cycles, at most 12 expected in RTL",
+                               pauses[i], latency_worst));
+      if (latency_worst > worst)
+        worst = latency_worst;
+    end
+    $display("latency at most %0d core cycles with a pause after the last word", worst);
+    expect_requests(0, 0);
+    checkpoint("pause latency");
+  endtask
+
+  // three losses of one module in one group of 16 entries, shown by the next flit of the module
+  task automatic group_losses(int m);
+    seq_t first;
+    longint shown_cycle;
+    longint request_at [3];
+    first = ahead(m, 3);
+    first = first + 12'((16 + m - int'(first[3:0])) % 16);
+    for (int k = 0; k < 3; k++)
+      lost[first + 12'(4 * k)] = 1;
+    wait_released(first + 12'd12, 800.0, "flit after three losses in one group");
+    shown_cycle = cycle_at(last_word_ns[first + 12'd12]);
+    for (int k = 0; k < 3; k++) begin
+      request_at[k] = request_cycle(first + 12'(4 * k), shown_cycle);
+      if (request_at[k] < 0)
+        report_error($sformatf("%0d of a gap in one group not requested", first + 12'(4 * k)));
+    end
+    $display("%0.3f ns: gap of %0d, %0d and %0d requested %0d, %0d and %0d cycles after the last word of %0d",
+             $realtime, first, first + 12'd4, first + 12'd8, request_at[0] - shown_cycle,
+             request_at[1] - shown_cycle, request_at[2] - shown_cycle, first + 12'd12);
+    if (request_at[0] >= 0 && (request_at[1] != request_at[0] + 1 || request_at[2] != request_at[0] + 2))
+      report_error($sformatf("requests for %0d, %0d and %0d of one group in cycles %0d, %0d and %0d, consecutive cycles expected",
+                             first, first + 12'd4, first + 12'd8, request_at[0], request_at[1], request_at[2]));
+    run_ns(100.0);
+  endtask
+
+  // a gap of three in one group leaves in one burst
+  task automatic request_scan();
+    for (int trial = 0; trial < 3; trial++) begin
+      /*verilator unroll_disable*/
+      for (int m = 0; m < 4; m++) begin
+        /*verilator unroll_disable*/
+        group_losses(m);
+      end
+    end
+    expect_range(CNT_GAPS, 12, 12);
+    expect_requests(36, 36);
+    checkpoint("gaps of three in one group");
   endtask
 
   initial begin : main

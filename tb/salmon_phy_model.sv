@@ -13,6 +13,7 @@ module salmon_phy_model (
   int m = 0;
   int word = 0;
   int lead_left = 0;
+  int pause_after = 0;
   flit_t current = '0;
   logic [31:0] history [LANES][16];
   logic [31:0] noise = 32'h1234_5678;
@@ -137,6 +138,8 @@ module salmon_phy_model (
       special_armed[m] = 0;
       special_pending[m] = 0;
       special_sent_ns[m] = edge_ns;
+      pause_after = special_pause[m];
+      special_pause[m] = 0;
       s = special_seq[m];
       if (special_kind[m] != TYPE_DATA) begin
         current = typed_flit(s, special_kind[m]);
@@ -229,8 +232,11 @@ module salmon_phy_model (
       if (word == 0)
         start_slot(edge_ns);
       push_words(current[word]);
-      if (word == 3)
+      if (word == 3) begin
+        phy_bubbles[m] += pause_after;
+        pause_after = 0;
         plan_special(edge_ns);
+      end
       word = (word + 1) % WORDS;
       if (word == 0)
         phy_slot[m]++;

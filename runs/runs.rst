@@ -348,10 +348,18 @@ once global and detailed routing have run.
      - 0 router
      - 58,792.1 (ECO repair)
    * - top_route_13
-     - release clone (build folder started empty; partition and top placement at 3b9dcb6, the top from the balance stage on at 4be51a4, with critical nets and resistance-aware layers in the global routes): global route stage setup -105.6 ps at SS (release 1.0 -137.6), hold -50.4 ps at FF ahead of the route stage's hold repair, overflow 73 (119), skew 152.0 ps at SS (188.7); 683 hold buffers at the head of the route stage (3,190); detailed route clean in 2 h 09 min; routed and extracted ahead of the ECO: setup -100.0 ps at SS (release 1.0's ECO input -196.1), hold -16.8 ps at FF; ECO and sign-off to follow
+     - release clone (build folder started empty; partition and top placement at 3b9dcb6, the top from the balance stage on at 4be51a4, with critical nets and resistance-aware layers in the global routes): global route stage setup -105.6 ps at SS (release 1.0 -137.6), hold -50.4 ps at FF ahead of the route stage's hold repair, overflow 73 (119), skew 152.0 ps at SS (188.7); 683 hold buffers at the head of the route stage (3,190); detailed route clean in 2 h 09 min; routed and extracted ahead of the ECO: setup -100.0 ps at SS (release 1.0's ECO input -196.1), hold -16.8 ps at FF; the build folder was lost with the build machine before the ECO, which never ran
      - -100.0 (routed, extracted, SS)
      - -7,645
      - -16.8 FF (routed, extracted)
      - 73
      - 0 router
      - 58,064.9 (global route)
+   * - module_receiver_route_6
+     - the partition on the RTL of e4c6589 (deskew read one cycle after each write), by make signoff in a release clone whose build folder started empty: synthesis to routed views in 39 min, detailed route clean in 27 min; SIGNOFF PASS (runs/module_receiver_route_6.rst)
+     - +60.5 (final, SS)
+     - 0
+     - +9.6 FF (final)
+     - 0
+     - 0 router
+     - 4,672.5 (global route)

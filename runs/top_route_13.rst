@@ -59,6 +59,7 @@ session with the ECO's constraints and the extracted SPEF at both corners:
    hold core_clk, SS                                             +1.5 ps
    hold core_clk, FF                  -31.8 ps, 274 endpoints    -16.8 ps, 269 endpoints
 
-The ECO stage, the final database and the release run's sign-off are to
-follow in this record; the clone is to be brought to main first, so that
-the ECO is that of main at the time.
+The run ended there. Its build folder was lost with the build machine
+before the ECO stage ran, so no ECO, final database or sign-off of it exists.
+The RTL then changed (e4c6589), and the next layout of the top is
+top_route_14, on that RTL.

@@ -50,6 +50,14 @@ The top's worst setup path runs through two small repeaters that the ECO's slew 
 
 The RTL is frozen at commit c08f3f2. From then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message. The last changes before the freeze were the bank-by-bank release stage (R6, from top_groute_1) and the tracker's turn count after a resynchronisation (from the open branch of the coverage report). The release path from the bank select flops to the output register misses setup by about 115 ps after the top's clock tree (top_cts_1), together with 180 ps of core_clk skew; it is a candidate for a change under the freeze rule if the tree alone does not close it.
 
+Three faults seen at the ports were mended under the freeze at e4c6589. Each has a check in the testbench that fails on the RTL before it (48c79e7).
+
+- The deskew FIFOs read each word in the cycle after its write, so a pause of rx_valid no longer holds back the last word of a flit.
+- A lane 0 CRC failure is handled as the module's own whatever its header bits 1:0 read. Only a flit whose lane 0 CRC passes is dropped as another module's.
+- A restart of the request scan moves both of its stages to the head's group, so the requests of one group leave in consecutive cycles.
+
+Both levels were laid out again from that RTL (module_receiver_route_6, top_route_14).
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS from it counts. It also uses OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default /opt/orfs/flow), Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3. `make model` needs Debian's `rumur`.

@@ -56,7 +56,7 @@ Three faults seen at the ports were mended under the freeze at e4c6589. Each has
 - A lane 0 CRC failure is handled as the module's own whatever its header bits 1:0 read. Only a flit whose lane 0 CRC passes is dropped as another module's.
 - A restart of the request scan moves both of its stages to the head's group, so the requests of one group leave in consecutive cycles.
 
-Both levels were laid out again from that RTL (module_receiver_route_6, top_route_14).
+The partition was laid out again from that RTL and signed off (module_receiver_route_6, SIGNOFF PASS). The top's layout on it is top_route_14.
 
 ## Tools
 

@@ -155,6 +155,9 @@ Mutation testing
    * - Default draw on the tracker with rules L2, L4 and O1, all twelve runs
      - 30 of 30
      - 20 of 20
+   * - Default draw on the RTL of e4c6589, with the fault checks in latency and errors, all twelve runs
+     - 30 of 30
+     - 19 of 20
 
 Two drawn mutants of the default draw were proved by the sign-off command to change no output, and were replaced. One holds bit 2 of a deskew read address at 0 inside its increment, which is used only below the last address (4), where that bit is 0 anyway. The other lets a second marker match reload a lane's marker address, and a second match cannot complete before the window of its search closes. The survivors are listed below with the reason that no run shows them.
 
@@ -183,6 +186,12 @@ Two drawn mutants of the default draw were proved by the sign-off command to cha
    * - Seed 2
      - The newest-flit flag of bank 2 cleared at distance 0 without a release (window_bank.sv)
      - The newest held flit reaches distance 0 only as the head that is released in that cycle, so the flag clears at the same edge as in the RTL
+
+   * - Default, e4c6589
+     - valid held at 1 in a deskew FIFO's write enable (deskew_control.sv)
+     - Since the read side advances one cycle after each write, a write in a pause cycle lands on the entry at the write address, which is read, if at all, in that same cycle before the write takes effect, and is written again with the next valid word. The sign-off command's proof did not finish, so this rests on reading the RTL
+
+The partition's own bench (the first ten runs, designs/module_receiver.json) catches 28 of 30 and 17 of 20 of its default draw, on the RTL before e4c6589 and after it alike. Its survivors are the two synchronizer flops of the read and write reset_sync left without reset, bit 2 of the deskew search window count held at 1, the write enable held at 1 in the elastic buffer's flit_open update, and the deskew write address's reset condition held at 1. The last three have no answer yet; a second half written alone after its first half was lost to an overflow (flit_open) needs the buffer to regain room between words 0 and 2 of one flit, which no run arranges.
 
 Not covered
 -----------

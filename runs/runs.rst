@@ -363,3 +363,11 @@ once global and detailed routing have run.
      - 0
      - 0 router
      - 4,672.5 (global route)
+   * - top_route_14
+     - the top on the RTL of e4c6589 and module_receiver_route_6, by make signoff in a release clone whose build folder started empty: global route stage setup -89.2 ps at SS, overflow 109, skew 83.9 ps; detailed route clean in 58 min; routed and extracted -130.1 ps; the ECO's repair -134.5 ps on 80 endpoints and hold met, its route clean in 1 h 20 min; final setup -122.8 ps at SS (89 endpoints), hold -0.6 ps at FF, core_clk skew 109.9 ps at SS with the SRAMs; SIGNOFF FAIL on slack, clocks and electrical, electrical only on a stale pending row (runs/top_route_14.rst)
+     - -122.8 (final, SS)
+     - -3,544
+     - -0.6 FF (final)
+     - 109
+     - 0 router
+     - 99,248.5 (final with fill)

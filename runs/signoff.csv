@@ -1,31 +1,31 @@
 name,figure,value
 module_receiver,bench_blocks_per_kcycle,861
 module_receiver,bench_latency_cycles,12
-module_receiver,cell_area_um2,4669.36
+module_receiver,cell_area_um2,4672.5
 module_receiver,core_area_um2,6561.23
 module_receiver,die_area_um2,6753.46
 module_receiver,excepted_endpoints,1128
 module_receiver,exceptions,12
-module_receiver,hold_slack_ns,0.009247
+module_receiver,hold_slack_ns,0.009587
 module_receiver,max_delays_ns,1.2
 module_receiver,period_ns,0.88889
-module_receiver,power_mw,11.273
-module_receiver,setup_slack_ns,0.080113
-module_receiver,synth_cells,21562
-module_receiver,timed_endpoints,29182
-module_receiver,wire_length_um,121966
+module_receiver,power_mw,11.1457
+module_receiver,setup_slack_ns,0.069724
+module_receiver,synth_cells,21546
+module_receiver,timed_endpoints,29186
+module_receiver,wire_length_um,119807
 salmon_gbx,bench_blocks_per_kcycle,861
 salmon_gbx,bench_latency_cycles,12
-salmon_gbx,cell_area_um2,6619.41
+salmon_gbx,cell_area_um2,6763.5
 salmon_gbx,core_area_um2,105221
 salmon_gbx,die_area_um2,108742
 salmon_gbx,excepted_endpoints,224
 salmon_gbx,exceptions,15
-salmon_gbx,hold_slack_ns,-0.049768
+salmon_gbx,hold_slack_ns,-0.020242
 salmon_gbx,max_delays_ns,0.4
 salmon_gbx,period_ns,0.88889
-salmon_gbx,power_mw,189.586
-salmon_gbx,setup_slack_ns,-0.186665
-salmon_gbx,synth_cells,28566
-salmon_gbx,timed_endpoints,46271
-salmon_gbx,wire_length_um,1.39517e+06
+salmon_gbx,power_mw,189.579
+salmon_gbx,setup_slack_ns,-0.122831
+salmon_gbx,synth_cells,28594
+salmon_gbx,timed_endpoints,46282
+salmon_gbx,wire_length_um,1.3815e+06

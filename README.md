@@ -10,41 +10,41 @@ The specification is in [doc/](doc/index.rst): the plan with its floorplan and c
 
 ## Status
 
-Release 1.0 is commit 78ef6b6 (runs/release_1_0.rst). Its `make signoff`, from a clean clone with a build folder that started empty, built both levels to GDS and gave:
+The RTL changed at e4c6589 (three port faults, see RTL freeze), so both levels were built again from it by `make signoff` in a clean clone whose build folder started empty (module_receiver_route_6 and top_route_14, runs/top_route_14.rst):
 
-- `module_receiver` (module_receiver_route_5): SIGNOFF PASS. The partition is signed off.
-- `salmon_gbx` (top_route_10, the final database after the ECO stage): SIGNOFF OPEN, so the top level is not signed off. 25 checks pass, among them drc, lvs, routing, grid, ir (1.82% on VDD, 1.63% on VSS, against 2.0%), crossings and every function check. Setup misses by 186.7 ps at SS (TT and FF meet it), hold by up to 49.8 ps at FF, and slew, output setup, clock slew and port skew miss too. Each miss stands in [signoff/pending](signoff/pending) with its cause.
-- Own checks: 10 of 16 pass. Flat timing fails in both modes, and the top's core_clk skew is 175.9 ps at SS against 100 ps, while its insertion (578.0 ps) meets the 595 ps. The scan shift simulations, the scan func proof and the four-state simulation pass, and the floorplan check of the top fails only on the length of its seven core_clk scan chains.
-- `make views` wrote every hand-off view of both levels from these databases.
+- `module_receiver`: SIGNOFF PASS. The partition is signed off.
+- `salmon_gbx` (top_route_14, the final database after the ECO stage): not signed off. 25 checks pass, among them drc, lvs, routing, grid, ir (1.54% against 2.0%), crossings and every function check. Setup misses by 122.8 ps at SS on 89 endpoints (TT and FF meet it), func hold by 0.6 ps at FF on one endpoint, shift hold by up to 20.2 ps at SS, and one register clock pin's slew is 64.8 ps at TT against 60 ps. Slew, output setup and port skew now meet their limits. Each miss stands in [signoff/pending](signoff/pending). The run read SIGNOFF FAIL rather than OPEN only because the pending rows of slew, output setup and port skew, which matched nothing, were still listed; they were removed after it, and sign-off was not run again.
+- Own checks: 10 of 16 pass. Flat timing fails in both modes, and the top's core_clk skew is 109.9 ps at SS against 100 ps (90.5 ps at FF), with an insertion of 500.6 ps against 595 ps. The scan shift simulations, the scan func proof and the four-state simulation pass, and the floorplan check of the top fails only on the length of its seven core_clk scan chains.
+- `make views` has not been run on these databases, so the views, pin orders, Gray-bus report and layout pictures in the repository are still those of release 1.0 (78ef6b6, top_route_10 on the RTL before e4c6589).
 
-The top's worst setup path runs through two small repeaters that the ECO's slew repair put on the release bus, and its latest register and worst hold endpoint sit behind two stacked useful skew buffers. The ECO's repair had timed the 2,555 nets it made with no parasitics at all, since the extracted SPEF knows only the routed nets (runs/top_route_10.rst, design review F9). Two ECO runs on top_route_10's routed stages followed; neither is the database handed on, which stays release 1.0's. With placement estimates for the ECO's new nets, no smallest buffers in its slew repair and drive sizing on near-failing paths (top_route_11, runs/top_route_11.rst), the final read setup -100.4 ps at SS and hold -5.1 ps at FF. Its repair had read -17.6 ps, but the ECO routed every signal net on a new global route, and release bus segments that the repair had not touched came back up to twice as long. With the route stage's guides kept for the nets whose pins and cells the repair left alone (top_route_12, runs/top_route_12.rst), those nets came back as they were, output setup met its budget and slew fell to 9 pins at SS, but the nets of the cells that the repair resized took the new route, and the final read -113.8 ps at SS and -12.9 ps of hold at FF against -57.3 ps at the repair. Since 0c99505 those nets keep their guides as well (design review F10). About a third of the long nets across the SRAM band were also routed partly on M2 to M4 around the banks; the top's global routes now route critical nets first on layers chosen by resistance (4be51a4), and a release clone of that commit (top_route_13, runs/top_route_13.rst) reached the global route stage at -105.6 ps at SS and 73 gcells of overflow, against -137.6 ps and 119 in release 1.0 (runs/top_groute_4.rst, design review F11), and routed clean; routed and extracted, ahead of its ECO, it reads -100.0 ps at SS and -16.8 ps of hold at FF, against -196.1 ps and -31.8 ps for release 1.0's routed top. Its ECO, final database and sign-off are still to run. In shift, flat timing also misses hold inside the partitions, since each partition's two clock pins take scan_clk by separate paths (design review F7).
+Release 1.0 (78ef6b6, runs/release_1_0.rst) was built on the RTL before the fix, with the partition signed off and the top at setup -186.7 ps and hold -49.8 ps. The runs that followed it worked on the ECO stage (top_route_11 to top_route_13): placement estimates for the ECO's new nets, no smallest buffers in its slew repair, drive sizing on near-failing paths, the route stage's guides kept for every net that the repair left alone or only resized (design review F9 and F10), and global routes that take critical nets first on layers chosen by resistance (design review F11). top_route_14 carries all of them. Its worst setup path now ends at a clock gate enable of a flit writer's input copy in module 3, not on the release bus, and was not traced. In shift, flat timing also misses hold inside the partitions, since each partition's two clock pins take scan_clk by separate paths (design review F7).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (bench_blocks_per_kcycle) | at least 814 | 861 | signoff bench check, both levels, release 1.0 (78ef6b6) |
-| Latency (bench_latency_cycles) | at most 18 core cycles | 12 | signoff bench check, both levels, release 1.0 (78ef6b6) |
+| Throughput (bench_blocks_per_kcycle) | at least 814 | 861 | signoff bench check, both levels, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
+| Latency (bench_latency_cycles) | at most 18 core cycles | 12, also after rx_valid pauses of 1 to 70 rxclk cycles | signoff bench check, both levels, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
 | Bench runs on RTL | all pass | 12 of 12 (make sim on the merged RTL with L2, L4 and O1 built) | make sim |
-| Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 100% and 100% with link_rules; module_receiver passes | signoff mutants check, release 1.0 (78ef6b6) |
-| Coverage of lines and branches | 90% each | salmon_gbx 100% of lines, 99.5% of branches; module_receiver 100% and 100% | signoff coverage check, release 1.0 (78ef6b6) |
+| Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 100% and 95%; module_receiver 93.3% and 85% (survivors in doc/verification.rst) | signoff mutants check, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
+| Coverage of lines and branches | 90% each | salmon_gbx 100% of lines, 99.5% of branches; module_receiver 100% and 100% | signoff coverage check, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
 | Partition size | about 20,000 placed instances by the statement of work, planned at 21,600 cells at synthesis and 31,800 routed with taps | 21,562 cells at synthesis, 31,197 routed with 788 taps, DESKEW_DEPTH 4 | module_receiver_route_4 |
 | Top size | about 15,000 placed instances by the statement of work (95,000 in all), planned at 28,000 cells at synthesis and 53,000 routed with taps | 28,586 cells at synthesis, 48,254 routed with 8,772 taps (39,482 without), 173,042 in all with four partitions | top_route_9 (without the ECO) |
 | Partition utilization | 58% | 57.9% at the start, 71.5% routed | own check targets, module_receiver_route_5, release 1.0 (78ef6b6) |
 | Die area | at most 6,800 um² partition, 109,500 um² top | 6,753.5 um² partition, 108,741.96 um² top | sign-off goals, release 1.0 (78ef6b6) |
 | Top utilization | 53% | 53.6% at the start, 55.9% routed | own check targets, top_route_10, release 1.0 (78ef6b6) |
 | Channels between partitions | at most 12 um | 10.152 um | top_place_3 |
-| Top global route | no overflow over the SRAM band | 119 gcells (M6 85) on top_route_10 (65 on top_route_8, with the read bus gates spread); routed in detail with no violation; open | top_route_10, release 1.0 (78ef6b6) |
-| rxclk insertion and skew | 350 ps, 80 ps | at most 270.3 ps, 49.7 ps skew at SS | own check clock_targets on top_route_10, release 1.0 (78ef6b6) |
-| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | routed and extracted: 578.0 ps at SS; skew 175.9 ps at SS and 138.8 ps at FF with the SRAM clock pins (151.2 and 110.5 ps among the registers and partition flops); skew open | own check clock_targets and final stage, top_route_10, release 1.0 (78ef6b6) |
+| Top global route | no overflow over the SRAM band | 109 gcells at the global route stage of top_route_14 (73 on top_route_13); routed in detail with no violation; open | top_route_14 |
+| rxclk insertion and skew | 350 ps, 80 ps | at most 244.7 ps, 46.6 ps skew at SS | own check clock_targets on top_route_14 |
+| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | routed and extracted: 500.6 ps at SS; skew 109.9 ps at SS and 90.5 ps at FF with the SRAM clock pins (88.5 and 75.9 ps among the registers and partition flops in the final stage); skew open at SS | own check clock_targets and final stage, top_route_14 |
 | cfg_clk insertion | 350 ps | 336.8 ps mean, routed | own check clock_targets on top_route_10, release 1.0 (78ef6b6) |
 | SLVT share | at most 25% of cells | 3.5% partition, 15.3% top | own check targets, module_receiver_route_5 and top_route_10, release 1.0 (78ef6b6) |
 | Gray-bus spread and flight | 120 ps, 800 ps | all four instances at the top: at most 28.0 ps and 188.2 ps at SS and FF (68 of 68 checks pass) | make gray-bus-report on top_route_10, release 1.0 (78ef6b6), doc/salmon_gbx.gray_bus.txt |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.252% VDD, 0.247% VSS; top 1.82% VDD, 1.63% VSS | sign-off ir check, release 1.0 (78ef6b6) |
-| Partition setup and hold at sign-off | met in both modes, 6 ps hold margin kept | setup +80.1 ps; hold +9.2 ps (worst of modes and corners) | module_receiver_route_5, release 1.0 (78ef6b6) |
-| Top setup and hold | met in both modes | sign-off: setup -186.7 ps at SS (TT +0.8 ps, FF +84.1 ps), hold -32.9, -44.4 and -49.8 ps at SS, TT and FF; flat: func setup -186.7 ps at SS and cfg_clk -26.3 ps on one endpoint, hold -49.8 ps at FF, shift setup met, shift hold -40.8 ps at SS and -104.0 ps at FF; open | sign-off and own check flat_timing on top_route_10, release 1.0 (78ef6b6) |
-| Partition routing | no overflow, no DRC | 0 overflow, 0 router and deck violations | module_receiver_route_5, release 1.0 (78ef6b6) |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.229%; top 1.54% (worst of VDD and VSS) | sign-off ir check, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
+| Partition setup and hold at sign-off | met in both modes, 6 ps hold margin kept | setup +69.7 ps; hold +9.6 ps (worst of modes and corners) | module_receiver_route_6 |
+| Top setup and hold | met in both modes | sign-off: setup -122.8 ps at SS (TT +84.6 ps, FF +155.7 ps), func hold -0.6 ps at FF, shift hold -20.2 ps at SS; flat: func setup -122.8 ps at SS, hold -0.6 ps at FF, shift hold -86.6 ps at SS and -93.3 ps at FF; open | sign-off and own check flat_timing on top_route_14 |
+| Partition routing | no overflow, no DRC | 0 overflow, 0 router and deck violations | module_receiver_route_6 |
 | Scan chains | 10 a partition, 48 at the top, each shifts | all 48 shift on the top's final netlist with the partition's (34,420 flops, 1,091 cycles); the top's seven core_clk chains hold 914 or 915 flops against the 905 of the floorplan check | make scan-shift-top and make check-floorplan-top, release 1.0 (78ef6b6) |
 | Four-state reset | no control output unknown after reset | passes | make fourstate, release 1.0 (78ef6b6) |
-| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN (slack, clocks and electrical open, every miss in signoff/pending), both recorded in runs/signoff.csv | module_receiver_route_5 and top_route_10, release 1.0 (78ef6b6) |
+| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL on slack, clocks and electrical, where electrical failed only on a pending row that matched nothing (rows since updated, not run again), both recorded in runs/signoff.csv | module_receiver_route_6 and top_route_14 |
 
 ## RTL freeze
 

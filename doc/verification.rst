@@ -17,7 +17,7 @@ Testbench
    * - tb/salmon_tb_pkg.sv
      - Sender controls, lost and damaged flits, requests to ignore, counts kept by the bench
    * - tb/salmon_phy_model.sv
-     - One sender per module. A marker in every 32nd slot, data flits of its own numbers, retransmission of a requested flit in the next free slot, lane skew, words with rx_valid low, a stopped rxclk, flits placed at a chosen time with an optional rx_valid pause after their last word, and flits of any header type
+     - One sender per module. A marker in every 32nd slot, data flits of its own numbers, retransmission of a requested flit in the next free slot, lane skew, words with rx_valid low, a stopped rxclk, flits placed at a chosen time with optional rx_valid pauses between words 1 and 2 and after their last word, and flits of any header type
    * - tb/salmon_axil_master.sv
      - AXI4-Lite master with a protocol monitor (readies low in reset, responses held until taken, one cycle from handshake to response)
    * - tb/salmon_checker.sv
@@ -36,7 +36,7 @@ Counters are read at checkpoints on a drained link, where each change must equal
 Runs
 ----
 
-The wall times are from one ``make sim`` on the shared build machine and vary with its load. All twelve runs take about 6.7 s together. ``make sim`` starts resets from random register and SRAM contents (``+verilator+rand+reset+2``, seed ``SIM_SEED``, 1 by default), while the sign-off command starts every RTL run from zeros and runs the netlists from three random starts and from all ones.
+The wall times are from one ``make sim`` on the shared build machine and vary with its load. All twelve runs take about 6.5 s together. ``make sim`` starts resets from random register and SRAM contents (``+verilator+rand+reset+2``, seed ``SIM_SEED``, 1 by default), while the sign-off command starts every RTL run from zeros and runs the netlists from three random starts and from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +59,9 @@ The wall times are from one ``make sim`` on the shared build machine and vary wi
      - 0.23 s
      - Lane skew of exactly DESKEW_DEPTH words aligns, one word more never does and counts REALIGN. One damaged marker costs one realignment. New skews on every module while locked make each one realign. Words with rx_valid low while lane 0 leads the latest lane by the full depth. Skews changed while every lane is disabled, after which the fresh search must not fail (REALIGN exactly 0)
    * - errors
-     - 13 us
-     - 0.59 s
-     - CRC errors on lane 0 and on other lanes, damaged retransmissions, lost flits, gaps and timeouts, back-to-back errors, a 20 ns burst that needs 20 requests, oldest first. A lane 0 failure on every module that finds an older loss three rows past the head. Every entry of the group after a waiting head requested within 60 cycles. A lane 0 failure with the expected number not yet sent, and with the expected number beyond the guard. Words with rx_valid low on every module and a flit on the wrong module. On each module a lost flit whose retransmission fails on lane 0 with header bits 1:0 naming another module, which must be requested again before its release and delivered as data, then two flits with lane 0 intact and another module's number, one good and one with lane 3 failed, dropped with no request and no gap (DROPPED exactly 4, CRC_ERRORS exactly 1 on each module). Twelve gaps at full rate in which numbers E, E + 4 and E + 8 of module m (E mod 16 = m) are lost in one group of 16 entries, whose three requests must leave on retx_valid in consecutive core cycles. Last, core_clk held until the elastic buffers overflow
+     - 14 us
+     - 0.54 s
+     - CRC errors on lane 0 and on other lanes, damaged retransmissions, lost flits, gaps and timeouts, back-to-back errors, a 20 ns burst that needs 20 requests, oldest first. A lane 0 failure on every module that finds an older loss three rows past the head. Every entry of the group after a waiting head requested within 60 cycles. A lane 0 failure with the expected number not yet sent, and with the expected number beyond the guard. Words with rx_valid low on every module and a flit on the wrong module. On each module a lost flit whose retransmission fails on lane 0 with header bits 1:0 naming another module, which must be requested again before its release and delivered as data, then two flits with lane 0 intact and another module's number, one good and one with lane 3 failed, dropped with no request and no gap (DROPPED exactly 4, CRC_ERRORS exactly 1 on each module). Twelve gaps at full rate in which numbers E, E + 4 and E + 8 of module m (E mod 16 = m) are lost in one group of 16 entries, whose three requests must leave on retx_valid in consecutive core cycles. Then core_clk held until the elastic buffers overflow. Last, core_clk held while every module sends four flits into its empty elastic buffer, so that the fifth finds it full at word 0, with rx_valid low for 10 rxclk cycles between words 1 and 2 and core_clk running again 6 ns after word 0. The buffer has room again for the second half, and the whole flit must still be lost (OVERFLOW exactly 1 on each module, DROPPED exactly 0)
    * - rxstop
      - 10 us
      - 0.36 s
@@ -75,9 +75,9 @@ The wall times are from one ``make sim`` on the shared build machine and vary wi
      - 0.65 s
      - A module disabled for 10 us and re-enabled with a CRC error during recovery, phy0_rst_n alone in mid-traffic, every module disabled for 5 us, and each lane alone disabled on every module
    * - resets
-     - 12 us
-     - 0.55 s
-     - Every reset at its minimum length. Start-up from a random state with all resets together. Each reset alone in mid-traffic with an access in the first cycle after it (a counter read after a core reset, a STATUS read after each PHY reset, which must show the module unaligned and disabled, and a read and a write after a cfg reset). A core reset at every phase of a flit, and one alone while the head waits with flits held, a request is pending and a jump candidate is kept, after which a flit 16 from that candidate must not confirm a jump. Sixteen PHY resets, four on each module at four words of its flit and four rxclk phases. A cfg reset from the cycle before a write or read starts to four cycles after its handshake, and in every cycle of a COUNTER_CLEAR write, where the count must stay when the reset acts before the handshake and be cleared when it follows the handshake. All resets at once from a disturbed state. After a core reset, lane 0 failures and a good flit from far behind the head leave module 0's expected number unloaded, so that no gap follows
+     - 15 us
+     - 0.64 s
+     - Every reset at its minimum length. Start-up from a random state with all resets together. Each reset alone in mid-traffic with an access in the first cycle after it (a counter read after a core reset, a STATUS read after each PHY reset, which must show the module unaligned and disabled, and a read and a write after a cfg reset). A core reset at every phase of a flit, and one alone while the head waits with flits held, a request is pending and a jump candidate is kept, after which a flit 16 from that candidate must not confirm a jump. Sixteen PHY resets, four on each module at four words of its flit and four rxclk phases. A cfg reset from the cycle before a write or read starts to four cycles after its handshake, and in every cycle of a COUNTER_CLEAR write, where the count must stay when the reset acts before the handshake and be cleared when it follows the handshake. All resets at once from a disturbed state. After a core reset, lane 0 failures and a good flit from far behind the head leave module 0's expected number unloaded, so that no gap follows. A core reset released 4.5 and 3.5 rxclk cycles before word 0 of a lone flit of module 0 is written into the elastic buffer (the fourth rxclk edge after its edge at the pins), where the flit must set the head in the first case and be lost in the second (STATUS bit 8). A PHY reset of module 0 between the second and first, and between the third and second core_clk edges before the second half of a lone flit leaves the elastic buffer, a cycle taken from a calibration flit with the same core_clk phase, where the flit must be delivered in the first case and erased in the second. The second case holds the RTL, in which no edge is lost to the synchronizer, to the earlier of the two assertion edges that the interface specification allows
    * - axil
      - 6 us
      - 0.23 s
@@ -155,11 +155,15 @@ Mutation testing
    * - Default draw on the tracker with rules L2, L4 and O1, all twelve runs
      - 30 of 30
      - 20 of 20
-   * - Default draw on the RTL of e4c6589, with the fault checks in latency and errors, all twelve runs
+   * - Default draw on the RTL of e4c6589 with the fault checks in latency and errors, all twelve runs
      - 30 of 30
      - 19 of 20
 
-Two drawn mutants of the default draw were proved by the sign-off command to change no output, and were replaced. One holds bit 2 of a deskew read address at 0 inside its increment, which is used only below the last address (4), where that bit is 0 anyway. The other lets a second marker match reload a lane's marker address, and a second match cannot complete before the window of its search closes. The survivors are listed below with the reason that no run shows them.
+Two drawn mutants of the default draw were proved by the sign-off command to change no output, and were replaced. One holds bit 2 of a deskew read address at 0 inside its increment, which is used only below the last address (4), where that bit is 0 anyway. The other lets a second marker match reload a lane's marker address, and a second match cannot complete before the window of its search closes.
+
+On the RTL of e4c6589 the partition also has a draw of its own (``signoff run signoff/module_receiver.toml --only bench,mutants``), judged on the first ten runs. It caught 28 of 30 and 17 of 20 before the last case of errors and the last two cases of resets, and catches 30 of 30 and 18 of 20 with them. The overflow case catches a flit flag that an overflowed first half still sets, the core reset case a write-side reset synchronizer that releases one rxclk edge early, and the PHY reset case a read-side one that asserts one core_clk edge late.
+
+The survivors are listed below with the reason that no run shows them. The sign-off command left the three survivors on e4c6589 undecided, so their reasons rest on reading the RTL, not on a proof.
 
 .. list-table::
    :header-rows: 1
@@ -186,17 +190,20 @@ Two drawn mutants of the default draw were proved by the sign-off command to cha
    * - Seed 2
      - The newest-flit flag of bank 2 cleared at distance 0 without a release (window_bank.sv)
      - The newest held flit reaches distance 0 only as the head that is released in that cycle, so the flag clears at the same edge as in the RTL
-
    * - Default, e4c6589
-     - valid held at 1 in a deskew FIFO's write enable (deskew_control.sv)
-     - Since the read side advances one cycle after each write, a write in a pause cycle lands on the entry at the write address, which is read, if at all, in that same cycle before the write takes effect, and is written again with the next valid word. The sign-off command's proof did not finish, so this rests on reading the RTL
-
-The partition's own bench (the first ten runs, designs/module_receiver.json) catches 28 of 30 and 17 of 20 of its default draw, on the RTL before e4c6589 and after it alike. Its survivors are the two synchronizer flops of the read and write reset_sync left without reset, bit 2 of the deskew search window count held at 1, the write enable held at 1 in the elastic buffer's flit_open update, and the deskew write address's reset condition held at 1. The last three have no answer yet; a second half written alone after its first half was lost to an overflow (flit_open) needs the buffer to regain room between words 0 and 2 of one flit, which no run arranges.
+     - The valid input held at 1 in the write enables of lane 0's deskew FIFO in partition 1 (deskew_control.sv)
+     - In a cycle with rx_valid low the entry at the write address takes whatever word the capture register holds. The aligned read advances only in the cycle after a valid write, so no valid aligned word reads that entry before the next valid word writes it again, and the CRC check, the framing and the packing take the aligned word only with aligned_valid
+   * - Partition, e4c6589
+     - Bit 2 of the next marker window count held at 1 (deskew_control.sv)
+     - The count is compared only with 4, and only while the window is open. The window opens with the count at 1 and closes at the first valid word that finds 4, so the count runs 1, 2, 3, 4 where the mutant's runs 5, 6, 7, 4, and both reach 4 in the same cycle
+   * - Partition, e4c6589
+     - Write address of the deskew FIFOs not reset (deskew_control.sv)
+     - The five entries of each FIFO are alike, and every read address is taken from the write address when a search passes, directly or through the lane's marker address. A write address kept through reset only turns the ring, and until the first search after the reset passes, the controller is in SEARCH and nothing that it reads reaches a port
 
 Not covered
 -----------
 
-The bench runs on the RTL only here. Gate-level runs, the scan shift through the chains and the four-state reset simulation are separate checks. The saturation of counters other than DROPPED is not reached, and the reasons given for the seed 2 survivors rest on reading the RTL, not on a proof. rxclk runs at 1.000 GHz in every run, so a PHY clock faster than the specified rate is not exercised, and the elastic buffers overflow only while core_clk is held. scan_mode is exercised only with scan_en low.
+The bench runs on the RTL only here. Gate-level runs, the scan shift through the chains and the four-state reset simulation are separate checks. The saturation of counters other than DROPPED is not reached, and the reasons given for the seed 2 survivors and for those on e4c6589 rest on reading the RTL, not on a proof. rxclk runs at 1.000 GHz in every run, so a PHY clock faster than the specified rate is not exercised, and the elastic buffers overflow only while core_clk is held. scan_mode is exercised only with scan_en low.
 
 No reset is swept over the transfer of an event_realign or event_overflow toggle into core_clk, so the rule that a reset gives no pulse of its own is checked only through REALIGN ranges after the PHY resets. Pairs of resets are applied only as all three together. The start from a random state is part of ``make sim`` alone, because the sign-off command sets its own initial values for its gate-level runs.
 

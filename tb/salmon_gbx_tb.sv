@@ -1073,6 +1073,8 @@ module salmon_gbx_tb;
       overflow_total += base_counter[CNT_OVERFLOW + m] - values[CNT_OVERFLOW + m];
     if (overflow_total == 0)
       report_error("no overflow counted while core_clk was held");
+
+    overflow_at_first_half();
   endtask
 
   // one flit held past a missing head on a quiet link
@@ -1806,6 +1808,102 @@ module salmon_gbx_tb;
     for (int n = 0; n < 4; n++)
       expect_range(CNT_REALIGN + n, 0, 2);
     checkpoint("every reset");
+
+    // core reset released on either side of the last rxclk edge that lets a lone flit in
+    core_release_before_flit(4.5, 1);
+    core_release_before_flit(3.5, 0);
+    set_all_modules(EXPECT_DATA, 1, 0, 0);
+    expect_range(CNT_DROPPED, 0, 0);
+    expect_requests(0, 0);
+    checkpoint("core reset released against a flit");
+
+    // PHY reset on either side of the last core_clk edge that lets a second half out
+    phy_reset_against_read(2, 1);
+    phy_reset_against_read(3, 0);
+    expect_range(CNT_DROPPED, 0, 0);
+    expect_requests(0, 0);
+    checkpoint("PHY reset against a read");
+  endtask
+
+  // Word 0 of a flit is written into the elastic buffer at the fourth rxclk edge after its edge at the pins,
+  // and the write side acts from the fifth rxclk edge after core reset is released. A release 4.5 rxclk cycles
+  // ahead of the write therefore takes the flit and one 3.5 cycles ahead loses all of it, which also holds
+  // when the synchronizer loses an edge. On a quiet link after core reset, only that flit can set the head.
+  task automatic core_release_before_flit(real lead_ns, bit taken);
+    seq_t s;
+    real word_ns;
+    logic [31:0] status;
+    string result;
+    drain();
+    s = phy_next_seq[0];
+    set_all_modules(EXPECT_EITHER, 0, 1, 0);
+    chk_resync = 1;
+    word_ns = $realtime + 30.0;
+    send_at(s, word_ns);
+    run_ns(word_ns + 4.0 - lead_ns - 8.0 - $realtime);
+    core_reset_pulse(8.0);
+    run_ns(60.0);
+    reg_read(REG_STATUS, status);
+    result = status[8] ? "taken" : "lost";
+    $display("%0.3f ns: core reset released %0.1f rxclk cycles before word 0 of %0d is written: %s", $realtime,
+             lead_ns, s, result);
+    if (status[8] != taken)
+      report_error($sformatf("%0d %s after a core reset released %0.1f rxclk cycles before its write (STATUS %h)",
+                             s, result, lead_ns, status));
+    set_all_modules(EXPECT_DATA, 1, 1, 0);
+    resume();
+    settle_resync();
+  endtask
+
+  // A lone flit's second half leaves the elastic buffer READ_TO_RELEASE core cycles before its dsp_valid. A
+  // calibration flit at the head gives that cycle, and a flit sent a whole number of 8 ns (nine core cycles)
+  // later meets the same core_clk phase. In RTL the read side's reset takes effect at the second core_clk edge
+  // after phy_rst_n falls, so a reset between the third and second edges before the read loses the flit and one
+  // between the second and first edges delivers it. The specification also allows the third edge, when the
+  // synchronizer loses one. A lost flit is erased by the head's timer once traffic resumes.
+  localparam int READ_TO_RELEASE = 4;
+
+  task automatic phy_reset_against_read(int lead, bit delivered);
+    seq_t first;
+    seq_t s;
+    int steps;
+    real first_ns;
+    real word_ns;
+    real reset_ns;
+    longint read_cycle;
+    string result;
+    drain();
+    first = phy_next_seq[0];
+    s = first + 12'd4;
+    for (seq_t n = chk_last + 12'd1; n != first; n++)
+      send_at(n, $realtime + 6.0);
+    wait_released(first - 12'd1, 200.0, "numbers before the calibration flit");
+    first_ns = $realtime + 8.0;
+    send_at(first, first_ns);
+    wait_released(first, 200.0, "calibration flit");
+    read_cycle = release_cycle[first] - READ_TO_RELEASE;
+    for (int k = 1; k < 4; k++)
+      send_at(first + 12'(k), $realtime + 6.0);
+    wait_released(first + 12'd3, 200.0, "numbers between the calibration flit and the reset flit");
+
+    steps = int'($ceil(($realtime + 10.0 - first_ns) / 8.0));
+    word_ns = first_ns + 8.0 * real'(steps);
+    plan(s, delivered ? EXPECT_DATA : EXPECT_ERASURE);
+    send_at(s, word_ns);
+    reset_ns = time_of_cycle(read_cycle + 9 * steps - lead) + 0.5 * period_ns;
+    run_ns(reset_ns - $realtime);
+    module_disabled[0] = 1;
+    phy_rst_n[0] = 1'b0;
+    run_ns(8.0);
+    phy_rst_n[0] = 1'b1;
+    wait_status(32'h11, 32'h11, 1000.0, "realignment after a PHY reset against a read");
+    module_disabled[0] = 0;
+    resume();
+    wait_out(s, 1000.0, "flit against a PHY reset");
+    result = release_cycle[s] < 0 ? "not out" : release_erasure[s] ? "erased" : "delivered";
+    $display("%0.3f ns: PHY reset of module 0 between core_clk edges %0d and %0d before the read of %0d: %s",
+             $realtime, lead, lead - 1, s, result);
+    run_ns(100.0);
   endtask
 
   // register map
@@ -2708,6 +2806,43 @@ module salmon_gbx_tb;
     expect_range(CNT_GAPS, 12, 12);
     expect_requests(36, 36);
     checkpoint("gaps of three in one group");
+  endtask
+
+  // core_clk held while every module fills its elastic buffer with four flits, and a fifth finds it full
+  // The fifth pauses after word 1 and core_clk runs again meanwhile, so the buffer has room for its second
+  // half, which must be dropped with the first (one overflow, no drop at the writer).
+  task automatic overflow_at_first_half();
+    seq_t limit;
+    seq_t fifth [4];
+    real start;
+    drain();
+    core_stop = 1;
+    limit = phy_limit + 12'd16;
+    phy_limit = limit;
+    for (int m = 0; m < 4; m++)
+      while (seq_distance(phy_next_seq[m], limit) < 2048)
+        #1.0;
+    start = $realtime + 12.0;
+    for (int m = 0; m < 4; m++) begin
+      fifth[m] = phy_next_seq[m];
+      special_split[m] = 10;
+      send_on(m, fifth[m], start);
+      allow_requests(m, 600.0);
+    end
+    run_ns(start + 6.0 - $realtime);
+    core_stop = 0;
+    for (int m = 0; m < 4; m++)
+      if (special_sent_ns[m] < start - 0.01 || special_sent_ns[m] > start + 0.01)
+        report_error($sformatf("flit %0d on a full buffer sent at %0.3f ns, planned for %0.3f ns", fifth[m],
+                               special_sent_ns[m], start));
+    resume();
+    run_ns(300.0);
+    for (int m = 0; m < 4; m++)
+      expect_range(CNT_OVERFLOW + m, 1, 1);
+    expect_range(CNT_DROPPED, 0, 0);
+    expect_range(CNT_GAPS, 4, 4);
+    expect_requests(4, 4);
+    checkpoint("overflow at a first half");
   endtask
 
   initial begin : main

@@ -14,6 +14,7 @@ module salmon_phy_model (
   int word = 0;
   int lead_left = 0;
   int pause_after = 0;
+  int split_after = 0;
   flit_t current = '0;
   logic [31:0] history [LANES][16];
   logic [31:0] noise = 32'h1234_5678;
@@ -140,6 +141,8 @@ module salmon_phy_model (
       special_sent_ns[m] = edge_ns;
       pause_after = special_pause[m];
       special_pause[m] = 0;
+      split_after = special_split[m];
+      special_split[m] = 0;
       s = special_seq[m];
       if (special_kind[m] != TYPE_DATA) begin
         current = typed_flit(s, special_kind[m]);
@@ -232,6 +235,10 @@ module salmon_phy_model (
       if (word == 0)
         start_slot(edge_ns);
       push_words(current[word]);
+      if (word == 1) begin
+        phy_bubbles[m] += split_after;
+        split_after = 0;
+      end
       if (word == 3) begin
         phy_bubbles[m] += pause_after;
         pause_after = 0;

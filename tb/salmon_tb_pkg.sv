@@ -82,8 +82,9 @@ package salmon_tb_pkg;
   real special_time_ns [4];
   real special_sent_ns [4];
 
-  // rxclk cycles with rx_valid low after the directed flit's last word
+  // rxclk cycles with rx_valid low after the directed flit's last word, and between its words 1 and 2
   int special_pause [4];
+  int special_split [4];
 
   // release checker state
   bit chk_identified = 0;
@@ -155,6 +156,7 @@ package salmon_tb_pkg;
       special_time_ns[m] = 0.0;
       special_sent_ns[m] = -1.0;
       special_pause[m] = 0;
+      special_split[m] = 0;
       fast_erasure[m] = 0;
     end
     chk_identified = 0;

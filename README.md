@@ -24,7 +24,7 @@ Release 1.0 (78ef6b6, runs/release_1_0.rst) was built on the RTL before the fix,
 | Throughput (bench_blocks_per_kcycle) | at least 814 | 861 | signoff bench check, both levels, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
 | Latency (bench_latency_cycles) | at most 18 core cycles | 12, also after rx_valid pauses of 1 to 70 rxclk cycles | signoff bench check, both levels, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
 | Bench runs on RTL | all pass | 12 of 12 (make sim on the merged RTL with L2, L4 and O1 built) | make sim |
-| Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 100% and 95%; module_receiver 93.3% and 85% (survivors in doc/verification.rst) | signoff mutants check, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
+| Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 100% and 95%; module_receiver 93.3% and 85% in the release run, 100% and 90% with the overflow and reset cases added after it (survivors in doc/verification.rst) | signoff mutants check, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
 | Coverage of lines and branches | 90% each | salmon_gbx 100% of lines, 99.5% of branches; module_receiver 100% and 100% | signoff coverage check, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
 | Partition size | about 20,000 placed instances by the statement of work, planned at 21,600 cells at synthesis and 31,800 routed with taps | 21,562 cells at synthesis, 31,197 routed with 788 taps, DESKEW_DEPTH 4 | module_receiver_route_4 |
 | Top size | about 15,000 placed instances by the statement of work (95,000 in all), planned at 28,000 cells at synthesis and 53,000 routed with taps | 28,586 cells at synthesis, 48,254 routed with 8,772 taps (39,482 without), 173,042 in all with four partitions | top_route_9 (without the ECO) |

@@ -56,8 +56,10 @@ database:
 The verdict was FAIL and not OPEN only because three pending rows of
 release 1.0 matched nothing on this database: slew (electrical passes),
 output setup and port skew all meet their limits here. Those rows were
-removed and the others given this run's figures, so a run on the same
-database reads OPEN. That was not run again.
+removed and the others given this run's figures. A second run of sign-off on
+the same database, at cd8d0ae, then read::
+
+    SIGNOFF OPEN salmon_gbx (not signed off): 27 passed; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Static drop, drc, lvs, routing, power, macros, parasitics, corners and the
 SDC checks pass. Power on the workload is 189.6 mW.

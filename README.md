@@ -13,7 +13,7 @@ The specification is in [doc/](doc/index.rst): the plan with its floorplan and c
 The RTL changed at e4c6589 (three port faults, see RTL freeze), so both levels were built again from it by `make signoff` in a clean clone whose build folder started empty (module_receiver_route_6 and top_route_14, runs/top_route_14.rst):
 
 - `module_receiver`: SIGNOFF PASS. The partition is signed off.
-- `salmon_gbx` (top_route_14, the final database after the ECO stage): not signed off. 25 checks pass, among them drc, lvs, routing, grid, ir (1.54% against 2.0%), crossings and every function check. Setup misses by 122.8 ps at SS on 89 endpoints (TT and FF meet it), func hold by 0.6 ps at FF on one endpoint, shift hold by up to 20.2 ps at SS, and one register clock pin's slew is 64.8 ps at TT against 60 ps. Slew, output setup and port skew now meet their limits. Each miss stands in [signoff/pending](signoff/pending). The run read SIGNOFF FAIL rather than OPEN only because the pending rows of slew, output setup and port skew, which matched nothing, were still listed; they were removed after it, and sign-off was not run again.
+- `salmon_gbx` (top_route_14, the final database after the ECO stage): not signed off. 25 checks pass, among them drc, lvs, routing, grid, ir (1.54% against 2.0%), crossings and every function check. Setup misses by 122.8 ps at SS on 89 endpoints (TT and FF meet it), func hold by 0.6 ps at FF on one endpoint, shift hold by up to 20.2 ps at SS, and one register clock pin's slew is 64.8 ps at TT against 60 ps. Slew, output setup and port skew now meet their limits. Each miss stands in [signoff/pending](signoff/pending). The release run read SIGNOFF FAIL only because the pending rows of slew, output setup and port skew, which matched nothing, were still listed. With them removed, a second sign-off run on the same database reads SIGNOFF OPEN (27 passed, slack and clocks open).
 - Own checks: 10 of 16 pass. Flat timing fails in both modes, and the top's core_clk skew is 109.9 ps at SS against 100 ps (90.5 ps at FF), with an insertion of 500.6 ps against 595 ps. The scan shift simulations, the scan func proof and the four-state simulation pass, and the floorplan check of the top fails only on the length of its seven core_clk scan chains.
 - `make views` has not been run on these databases, so the views, pin orders, Gray-bus report and layout pictures in the repository are still those of release 1.0 (78ef6b6, top_route_10 on the RTL before e4c6589).
 
@@ -44,7 +44,7 @@ Release 1.0 (78ef6b6, runs/release_1_0.rst) was built on the RTL before the fix,
 | Partition routing | no overflow, no DRC | 0 overflow, 0 router and deck violations | module_receiver_route_6 |
 | Scan chains | 10 a partition, 48 at the top, each shifts | all 48 shift on the top's final netlist with the partition's (34,420 flops, 1,091 cycles); the top's seven core_clk chains hold 914 or 915 flops against the 905 of the floorplan check | make scan-shift-top and make check-floorplan-top, release 1.0 (78ef6b6) |
 | Four-state reset | no control output unknown after reset | passes | make fourstate, release 1.0 (78ef6b6) |
-| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL on slack, clocks and electrical, where electrical failed only on a pending row that matched nothing (rows since updated, not run again), both recorded in runs/signoff.csv | module_receiver_route_6 and top_route_14 |
+| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN (slack and clocks open, every miss in signoff/pending; the release run's FAIL came from stale pending rows), both recorded in runs/signoff.csv | module_receiver_route_6 and top_route_14 |
 
 ## RTL freeze
 

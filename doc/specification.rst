@@ -603,9 +603,11 @@ Each rxclk goes from its pin, in the middle of its module's pin group, through t
 
 Routed wires spread the core_clk leaves again, because the top crosses the partitions on M7 only and the tree's long nets run around them and along the channel between the partitions and the banks. A stage after the shift-mode repair (grt_balance.tcl) therefore routes the top globally, balances the register groups and the macro clock pins once more on global-route parasitics to the 99th percentile of their ends, with the same offsets, and leaves the placement to a fresh global route.
 
-Every later global route lays the clock nets anew, and with the overflow that each leaves for detailed routing the leaves move by up to 90 ps from one route to the next, so a balance made on one route does not hold on the next. The routed top is therefore balanced once more on its extracted parasitics, in the ECO stage (flow/salmon_gbx/eco.tcl, with the procedures in eco_clock.tcl), after the clock drivers whose slew the route broke are resized. There the wires of every clock net that the ECO does not touch stay as routed. Most leaves end in chains of the delay buffers that the tree and balance stages added. A late sink loses the deepest chain buffer on its path whose other sinks stay inside the window without it. An early sink gains a buffer of the same kind in the deepest chain net whose sinks stay inside the window with it, or ahead of its own pin where its path has no chain. A late sink with no chain buffer to spare has the buffers that it shares with no early sink moved to the SLVT flavour, which keeps their outline and wires. The window is 88 ps wide at SS and at FF, 12 ps inside the skew target, and ends by 575 ps at SS. Nothing on a partition's path changes, since the shift stage aligned each partition's core_clk pin with its rxclk pin. Then each register that ends a failing setup path takes a delay buffer ahead of its clock pin (useful skew), where its clock stays inside the window and the paths that it launches keep the buffer's delay as slack, and a register that starts one loses the deepest chain buffer on its path where every sink below it stays inside the window and keeps that delay as slack on the paths it captures. Setup repair by repeaters and threshold flavour and hold repair follow. On the filled top of top_route_9, in a probe without routing, the balance took the sinks from 436.9 to 589.9 ps at SS (after the clock driver sizing) to 453.5 to 536.5 ps, and from 270.5 to 414.9 ps at FF to 285.4 to 374.1 ps, with 22 chain buffers out, 21 in and 14 flavour changes (runs/top_route_9.rst). The clock driver sizing leaves the buffers on the partitions' clock paths alone, for the same reason. The ECO's route of every signal net on top_route_9 then undid the balance: one repeater that the sizing had resized on a long branch (wire24617) was routed again through the overflowing release merge field and came out 79 ps slower, so the final stage read 185.7 ps of skew at SS. The ECO's route therefore gives every clock net that it touches the corridors of the route stage: the net takes the route stage's guides of each clock net that its pins stood on, a pin outside them on M1 (a resized, moved or new cell) takes a bridge from its gcell to the nearest guide on every layer up to that guide's, and only a net with a pin more than 10 um from every such guide keeps the ECO's own global route (eco_keep_clock_guides in flow/common/eco.tcl). The launch side of the useful skew treats an SRAM as it treats a register, so that an SRAM that starts a failing path can lose a chain buffer on its clock path within the window; the partitions' paths stay as they are. A setup repeater whose straight and L-shaped midpoints lie on an SRAM stands on the net's routed wire, at the sample off the macros that splits the run most evenly, which is where the wire crosses a channel between banks (eco_route_point in flow/common/eco_repeaters.tcl). The extracted parasitics know only the routed nets, so after each step of the repair every net that it made or whose pins it changed takes a placement estimate (eco_estimate_changed in flow/common/eco.tcl). Its slew repair may not use BUFx2 to BUFx4, and on paths with less than 50 ps of slack every combinational driver with more than 75 ps of output slew takes the size with twice its drive (eco_setup_drive), because the estimates fall short of long routed wires on the release bus (design review F9). The slew that counts is the worst of the driver's output and its net's load pins. A repeater whose only place off the macros leaves less than a quarter of the wire on one side is left out. The port registers take useful skew buffers only within 34 ps of their mean arrival at SS and 30 ps at FF, for sign-off's port skew. The signal nets that the ECO's route lays again keep the route stage's guides wherever their pins are as before, with the same bridges for a resized cell's pin, so that the final wires are the ones that the repair timed (design review F10).
+Every later global route lays the clock nets anew, and with the overflow that each leaves for detailed routing the leaves move by up to 90 ps from one route to the next, so a balance made on one route does not hold on the next. The routed top is therefore balanced once more on its extracted parasitics, in the ECO stage (flow/salmon_gbx/eco.tcl, with the procedures in eco_clock.tcl), after the clock drivers whose slew the route broke are resized. There the wires of every clock net that the ECO does not touch stay as routed. Most leaves end in chains of the delay buffers that the tree and balance stages added. A late sink loses the deepest chain buffer on its path whose other sinks stay inside the window without it. An early sink gains a buffer of the same kind in the deepest chain net whose sinks stay inside the window with it, or ahead of its own pin where its path has no chain. A late sink with no chain buffer to spare has the buffers that it shares with no early sink moved to the SLVT flavour, which keeps their outline and wires. The window is 88 ps wide at SS and at FF, 12 ps inside the skew target, and ends by 575 ps at SS. Nothing on a partition's clock paths changes. Then each register that ends a failing setup path takes a delay buffer ahead of its clock pin (useful skew), where its clock stays inside the window and the paths that it launches keep the buffer's delay as slack, and a register that starts one loses the deepest chain buffer on its path where every sink below it stays inside the window and keeps that delay as slack on the paths it captures. Setup repair by repeaters and threshold flavour and hold repair follow. On the filled top of top_route_9, in a probe without routing, the balance took the sinks from 436.9 to 589.9 ps at SS (after the clock driver sizing) to 453.5 to 536.5 ps, and from 270.5 to 414.9 ps at FF to 285.4 to 374.1 ps, with 22 chain buffers out, 21 in and 14 flavour changes (runs/top_route_9.rst). The clock driver sizing leaves the buffers on the partitions' clock paths alone too. The ECO's route of every signal net on top_route_9 then undid the balance: one repeater that the sizing had resized on a long branch (wire24617) was routed again through the overflowing release merge field and came out 79 ps slower, so the final stage read 185.7 ps of skew at SS. The ECO's route therefore gives every clock net that it touches the corridors of the route stage: the net takes the route stage's guides of each clock net that its pins stood on, a pin outside them on M1 (a resized, moved or new cell) takes a bridge from its gcell to the nearest guide on every layer up to that guide's, and only a net with a pin more than 10 um from every such guide keeps the ECO's own global route (eco_keep_clock_guides in flow/common/eco.tcl). The launch side of the useful skew treats an SRAM as it treats a register, so that an SRAM that starts a failing path can lose a chain buffer on its clock path within the window; the partitions' paths stay as they are. A setup repeater whose straight and L-shaped midpoints lie on an SRAM stands on the net's routed wire, at the sample off the macros that splits the run most evenly, which is where the wire crosses a channel between banks (eco_route_point in flow/common/eco_repeaters.tcl). The extracted parasitics know only the routed nets, so after each step of the repair every net that it made or whose pins it changed takes a placement estimate (eco_estimate_changed in flow/common/eco.tcl). Its slew repair may not use BUFx2 to BUFx4, and on paths with less than 50 ps of slack every combinational driver with more than 75 ps of output slew takes the size with twice its drive (eco_setup_drive), because the estimates fall short of long routed wires on the release bus (design review F9). The slew that counts is the worst of the driver's output and its net's load pins. A repeater whose only place off the macros leaves less than a quarter of the wire on one side is left out. The port registers take useful skew buffers only within 34 ps of their mean arrival at SS and 30 ps at FF, for sign-off's port skew. The signal nets that the ECO's route lays again keep the route stage's guides wherever their pins are as before, with the same bridges for a resized cell's pin, so that the final wires are the ones that the repair timed (design review F10).
 
 Each clock_mux is an AO21 that takes scan_clk AND scan_mode at one input and NOT scan_mode at another. Both nets run from the west edge in two lines of repeaters, one every 60 um: one line along the channel south of the partitions to the four rxclk muxes, and one along the channel between the partitions and the banks and then north between banks 1 and 2 to the core_clk and cfg_clk muxes. scan_clk has no insertion target. In shift every tree carries scan_clk, and the core_clk tree is the deepest, so each other mux takes a chain of delay buffers at its scan input until the mean scan_clk arrival at its tree's registers, the partitions' flops counted with the partitions' own insertion, is within 15 ps of that of the core_clk registers at SS. Shift data then launch and capture on one balanced clock, and hold repair in shift needs far fewer buffers. The functional clocks do not pass these chains.
+
+The rxclk muxes keep that scan input only up to the ECO stage. A partition's crossings between its rxclk and core_clk flops are timed in shift across its two pins, and with paths that share only the port buffer and the AND gate, the 5% derating of each side took more than their hold margin (design review F7). The shift clock stage after the ECO (flow/salmon_gbx/shift_clock.tcl) therefore takes each rxclk mux's scan input from the partition's own core_clk branch: an inverter on a net of the branch beside the core_clk pin drives a wire over the partition to a NOR2 beside the mux, whose other input is the mux's select (NOT scan_mode). The NOR2 gives the branch's clock AND scan_mode, so the mux passes phy_rxclk in the functional mode and scan_clk in shift as before, and the two pins share the scan_clk path down to the branch. The branch net is chosen so that the rxclk pin arrives within a few ps of the core_clk pin at SS, and delay buffers behind the NOR2 take up any rest. The south scan clock line and the rxclk muxes' delay chains then drive nothing and are removed; the south select line stays. The same stage repairs hold in shift on the top's own paths, which the ECO's functional hold repair does not see.
 
 Scan
 ----

@@ -25,7 +25,7 @@ TOP_RECEIVER_FILES := $(addprefix $(TOP_RECEIVER_VIEWS)/$(PARTITION),.lef _slow.
 TOP_PARTITION_TARGETS ?= $(PARTITION_FINAL_VIEWS) $(PARTITION_BUILD)/6_final.gds
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-place-groute top-cts
-.PHONY: top-grt-balance top-groute top-route top-final top-eco top-gds top-pins
+.PHONY: top-grt-balance top-groute top-route top-final top-eco top-shift-clock top-gds top-pins
 
 define top_digest
 	mkdir -p $(TOP_BUILD)/digests
@@ -179,7 +179,7 @@ $(TOP_BUILD)/digests/5_3_fill: $(TOP_BUILD)/5_2_route.odb FORCE
 $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/digests/5_3_fill
 	$(call top_run,fill)
 
-$(TOP_BUILD)/digests/6_final: $(TOP_BUILD)/6_1_eco.odb FORCE
+$(TOP_BUILD)/digests/6_final: $(TOP_BUILD)/6_2_shift.odb FORCE
 	$(call top_digest,$< $(TOP_FLOW)/final.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/digests/6_final
@@ -208,6 +208,28 @@ $(TOP_BUILD)/6_1_eco.odb: $(TOP_BUILD)/digests/6_1_eco
 	$(call top_run,eco)
 
 top-eco: $(TOP_BUILD)/6_1_eco.odb
+
+# the partitions' rxclk pins take scan_clk from their own core_clk branch,
+# and hold repair in shift, on the ECO's routed top and its extraction
+# (flow/salmon_gbx/shift_clock.tcl)
+$(TOP_BUILD)/digests/6_1_eco_spef: $(TOP_BUILD)/6_1_eco.odb FORCE
+	$(call top_digest,$< $(TOP_FLOW)/extract_eco.tcl flow/common/setup.tcl)
+
+$(TOP_BUILD)/6_1_eco.spef: $(TOP_BUILD)/digests/6_1_eco_spef
+	mkdir -p $(TOP_BUILD)/logs
+	FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(TOP_BUILD) DESIGN_NAME=$(TOP) PROJECT=$(PROJECT) \
+	  FLOW_THREADS=$(TOP_THREADS) openroad -exit -no_splash -threads $(TOP_THREADS) $(TOP_FLOW)/extract_eco.tcl \
+	  > $(TOP_BUILD)/logs/6_1_eco_spef.log 2>&1 \
+	  || (tail -40 $(TOP_BUILD)/logs/6_1_eco_spef.log; exit 1)
+
+$(TOP_BUILD)/digests/6_2_shift: $(TOP_BUILD)/6_1_eco.odb $(TOP_BUILD)/6_1_eco.spef FORCE
+	$(call top_digest,$(filter-out FORCE,$^) $(TOP_FLOW)/shift_clock.tcl flow/common/eco.tcl \
+	  $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SHIFT_SDC))
+
+$(TOP_BUILD)/6_2_shift.odb: $(TOP_BUILD)/digests/6_2_shift
+	$(call top_run,shift_clock)
+
+top-shift-clock: $(TOP_BUILD)/6_2_shift.odb
 
 # GDS, merged from the DEF, the cells' layouts and the partition's GDS
 # The technology file names its LEFs relative to the DEF's folder, so it is

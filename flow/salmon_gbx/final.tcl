@@ -3,7 +3,7 @@ source $::env(PROJECT)/flow/common/checks.tcl
 source $::env(PROJECT)/flow/common/report.tcl
 source $::env(PROJECT)/flow/common/corners.tcl
 
-open_top_stage_corners 6_1_eco
+open_top_stage_corners 6_2_shift
 global_connect
 
 # supply pins on the M9 straps

@@ -4,7 +4,7 @@ salmon-gbx is the die-to-die ADC sample receiver of one 212.5 Gb/s PAM4 lane of 
 
 ![Routed top level, top_route_10](runs/pictures/top_route_10_layout.png)
 
-The routed top level of release 1.0 (top_route_10), drawn by flow/common/picture.tcl (`make top-picture`) with wires, fill and taps hidden. Cells are shaded by unit as the legend gives, and the SRAM macros, the four partitions and the placement regions are outlined in grey. The partition of the same run is drawn in [runs/pictures/module_receiver_route_5_layout.png](runs/pictures/module_receiver_route_5_layout.png) (`make partition-picture`).
+The routed top level of release 1.0 (top_route_10), drawn by flow/common/picture.tcl (`make top-picture`) with wires, fill and taps hidden. Cells are shaded by unit as the legend gives, and the SRAM macros, the four partitions and the placement regions are outlined in grey. The partition of the same run is drawn in [runs/pictures/module_receiver_route_5_layout.png](runs/pictures/module_receiver_route_5_layout.png) (`make partition-picture`). The partition on the current RTL (module_receiver_route_6) is drawn the same way in [runs/pictures/module_receiver_route_6_layout.png](runs/pictures/module_receiver_route_6_layout.png).
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and clocking ([specification](doc/specification.rst)), the [interface](doc/interface.rst) at every port and register, the [protocol model](doc/protocol_model.rst), the [integration notes](doc/integration.rst), the [verification reference](doc/verification.rst) and the [design review](doc/design_review.rst). The flow's runs are recorded in [runs/](runs/runs.rst).
 
@@ -17,7 +17,9 @@ The RTL changed at e4c6589 (three port faults, see RTL freeze), so both levels w
 - Own checks: 10 of 16 pass. Flat timing fails in both modes, and the top's core_clk skew is 109.9 ps at SS against 100 ps (90.5 ps at FF), with an insertion of 500.6 ps against 595 ps. The scan shift simulations, the scan func proof and the four-state simulation pass, and the floorplan check of the top fails only on the length of its seven core_clk scan chains.
 - `make views` has not been run on these databases, so the views, pin orders, Gray-bus report and layout pictures in the repository are still those of release 1.0 (78ef6b6, top_route_10 on the RTL before e4c6589).
 
-Release 1.0 (78ef6b6, runs/release_1_0.rst) was built on the RTL before the fix, with the partition signed off and the top at setup -186.7 ps and hold -49.8 ps. The runs that followed it worked on the ECO stage (top_route_11 to top_route_13): placement estimates for the ECO's new nets, no smallest buffers in its slew repair, drive sizing on near-failing paths, the route stage's guides kept for every net that the repair left alone or only resized (design review F9 and F10), and global routes that take critical nets first on layers chosen by resistance (design review F11). top_route_14 carries all of them. Its worst setup path now ends at a clock gate enable of a flit writer's input copy in module 3, not on the release bus, and was not traced. In shift, flat timing also misses hold inside the partitions, since each partition's two clock pins take scan_clk by separate paths (design review F7).
+Release 1.0 (78ef6b6, runs/release_1_0.rst) was built on the RTL before the fix, with the partition signed off and the top at setup -186.7 ps and hold -49.8 ps. The runs that followed it worked on the ECO stage (top_route_11 to top_route_13): placement estimates for the ECO's new nets, no smallest buffers in its slew repair, drive sizing on near-failing paths, the route stage's guides kept for every net that the repair left alone or only resized (design review F9 and F10), and global routes that take critical nets first on layers chosen by resistance (design review F11). top_route_14 carries all of them. Its worst setup path now ends at a clock gate enable of a flit writer's input copy in module 3, not on the release bus, and was not traced. In shift, flat timing of top_route_14 also misses hold inside the partitions, by 86.6 ps at SS and 93.3 ps at FF, since each partition's two clock pins take scan_clk by separate paths (design review F7).
+
+The flow now has a shift clock stage after the ECO (c28839c, flow/salmon_gbx/shift_clock.tcl, `make top-shift-clock`): each rxclk mux takes scan_clk from its partition's own core_clk branch, so that the partition's two clock pins share their path, and hold is repaired in shift. Its first run, top_route_15 on top_route_14's ECO database (runs/top_route_15.rst), had not reached a final database when this was written, so the figures above and in signoff/pending are still those of top_route_14.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -70,7 +72,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only S
 | `make sim` | the twelve bench runs in Verilator |
 | `make model` | the two Murphi models |
 | `make partition-place`, `make partition-route`, `make partition-gds`, `make partition-views-final` | the partition's flow, stage by stage, and its views for the top |
-| `make top-place`, `make top-grt-balance`, `make top-cts`, `make top-groute`, `make top-route`, `make top-eco`, `make top-gds` | the top level's flow, stage by stage; the clock trees are balanced again on global-route parasitics ahead of the shift-mode stage, and the ECO stage repairs slew and clock slew on the routed and filled top, balances the core_clk leaves on its extracted parasitics with useful skew, and repairs setup by repeaters and flavour and hold, ahead of the final database |
+| `make top-place`, `make top-grt-balance`, `make top-cts`, `make top-groute`, `make top-route`, `make top-eco`, `make top-shift-clock`, `make top-gds` | the top level's flow, stage by stage; the clock trees are balanced again on global-route parasitics ahead of the shift-mode stage, the ECO stage repairs slew and clock slew on the routed and filled top, balances the core_clk leaves on its extracted parasitics with useful skew, and repairs setup by repeaters and flavour and hold, and the shift clock stage gives each rxclk mux its partition's core_clk branch as scan clock and repairs hold in shift, ahead of the final database |
 | `make own-checks` | flat timing, the Gray-bus report, and the clock and floorplan targets on the final databases |
 | `make scan-shift-partition`, `make scan-shift-top`, `make fourstate` | the scan shift simulations and the four-state reset simulation |
 | `make scan-func-check` | the proof, on the final netlists of both levels, that with scan_en low no scan input sets a register, which the func constraints' false path from the top's scan inputs rests on |

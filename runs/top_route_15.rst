@@ -38,8 +38,10 @@ rails, and after two rounds of routing those nets again ten nets had no
 wires (6_2_shift_failed.odb, not kept). The stage now routes every signal
 net again with the ECO's guides kept, as the ECO stage does. That route was
 at one violation (a short on M2 between leaf_delay_net_24925929 and
-net27616) from its 17th iteration on, and had not ended when this record
-was written.
+net27616) from its 17th iteration through at least its 57th, 3 h 40 min
+after the stage started, and had not ended when this record was written.
+If it ends with that violation, the stage routes the two nets again on
+guides of their own, twice at most, and stops if the violation stays.
 
 Not done
 --------

@@ -372,7 +372,7 @@ once global and detailed routing have run.
      - 0 router
      - 99,248.5 (final with fill)
    * - top_route_15
-     - top_route_14's ECO database with the shift clock stage of c28839c (rxclk muxes on each partition's core_clk branch in shift, hold repair in shift): pins within 5.4 ps at SS and 5.3 ps at FF, stage shift hold +8.8 ps at SS; route not ended when recorded (runs/top_route_15.rst)
+     - top_route_14's ECO database with the shift clock stage of c28839c (rxclk muxes on each partition's core_clk branch in shift, hold repair in shift): pins within 5.4 ps at SS and 5.3 ps at FF, stage shift hold +8.8 ps at SS; its route stayed at one M2 short from iteration 17 to past 60 and the run stopped unfinished (runs/top_route_15.rst)
      - not timed
      - not timed
      - +8.0 FF (stage, shift, views)

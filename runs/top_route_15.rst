@@ -38,12 +38,18 @@ rails, and after two rounds of routing those nets again ten nets had no
 wires (6_2_shift_failed.odb, not kept). The stage now routes every signal
 net again with the ECO's guides kept, as the ECO stage does. That route was
 at one violation (a short on M2 between leaf_delay_net_24925929 and
-net27616) from its 17th iteration through at least its 57th, 3 h 40 min
-after the stage started, and had not ended when this record was written.
-If it ends with that violation, the stage routes the two nets again on
-guides of their own, twice at most, and stops if the violation stays.
+net27616) from its 17th iteration through at least its 60th; its 53rd
+iteration alone took 66 minutes. The run stopped unfinished, with no
+6_2_shift.odb (6_2_shift_drc.rpt-50.rpt names only that short).
+
+The short lies in module 2's u_flit_writer, between a 0.5 um M2 hop of a
+clock net from leaf_delay_24925929 to grt_delay_3531919, which kept its
+wire as clock nets without a non-default rule do in this route, and the new
+wire of net27616 from hold27616 to _31725_, among some 40 hold buffers. The
+router cannot move a net that has no guides. top_route_16 runs the stage
+again with both nets routed.
 
 Not done
 --------
 
-No final database, flat timing or sign-off of this run yet.
+No final database, flat timing or sign-off of this run.

@@ -337,6 +337,19 @@ eco_report 6_2_shift_repair
 # signal net and of the roots and trunks with their rule, to the router's
 # own end, had ended clean on the same layout, so that route is taken here.
 set eco_reroute signals
+# The clock nets without a non-default rule keep their wires in that
+# route, and the router cannot move a net without guides. On top_route_14's
+# ECO database the route of this stage held one M2 short between the kept
+# wire of leaf_delay_net_24925929 (a 0.5 um clock hop between two delay
+# buffers of u_flit_writer's east hold gate in module 2) and the new wire
+# of net27616, from its 17th iteration to past its 57th. Both nets are
+# routed again here: a net left out of eco_begin's record counts as changed.
+foreach name {leaf_delay_net_24925929 net27616} {
+  if {![dict exists $eco_pins $name]} {
+    error "net $name, routed again for a short of an earlier run, is not in the design"
+  }
+  dict unset eco_pins $name
+}
 proc eco_global_route {} {
   global build_dir
   set_routing_layers -signal M2-M7 -clock M4-M7

@@ -180,7 +180,7 @@ $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/digests/5_3_fill
 	$(call top_run,fill)
 
 $(TOP_BUILD)/digests/6_final: $(TOP_BUILD)/6_2_shift.odb FORCE
-	$(call top_digest,$< $(TOP_FLOW)/final.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC))
+	$(call top_digest,$< $(TOP_FLOW)/final.tcl $(TOP_SETUP_TCL) $(TOP_REPORT_TCL) $(TOP_SDC) constraints/$(TOP)_func_final.sdc)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/digests/6_final
 	$(call top_run,final)

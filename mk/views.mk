@@ -49,10 +49,12 @@ $$(HANDOFF_SPEF_$(1)) &: $(BUILD)/$(1)/6_final.odb flow/common/handoff_spef.tcl 
 	$$(call handoff_session,$(1),spef,spef)
 
 $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb $$(HANDOFF_SPEF_$(1)) constraints/$(1)_func.sdc \
+  $(wildcard constraints/$(1)_func_final.sdc) \
   flow/common/handoff_liberty.tcl $(HANDOFF_TCL) $(if $(filter $(TOP),$(1)),$(HANDOFF)/$(PARTITION)/$(PARTITION)_%.lib)
 	$$(call handoff_session,$(1),liberty,liberty_$$*,VIEW_CORNER=$$(HANDOFF_CORNER_$$*))
 
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/6_final.odb $$(HANDOFF_SPEF_$(1)) constraints/$(1)_%.sdc \
+  $(wildcard constraints/$(1)_*_final.sdc) \
   flow/common/handoff_sdc.tcl $(HANDOFF_TCL) \
   $(if $(filter $(TOP),$(1)),$(HANDOFF)/$(PARTITION)/$(PARTITION)_slow.lib $(HANDOFF)/$(PARTITION)/$(PARTITION)_fast.lib)
 	$$(call handoff_session,$(1),sdc,sdc_$$*,VIEW_MODE=$$*)

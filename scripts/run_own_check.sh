@@ -46,6 +46,8 @@ case $level in
     netlists="$OWN_TOP_NETLIST $OWN_PARTITION_NETLIST"
     parasitics=".:$OWN_TOP_SPEF u_receiver_*:$OWN_PARTITION_SPEF"
     sdc="constraints/salmon_gbx_$mode.sdc scripts/flat_salmon_gbx_$mode.sdc"
+    # the functional constraints on the cells of the shift clock stage
+    if [ "$mode" = func ]; then sdc="$sdc constraints/salmon_gbx_func_final.sdc"; fi
     start_db=$OWN_TOP_START
     final_db=$OWN_TOP_FINAL;;
   *) fail "unknown level $level";;

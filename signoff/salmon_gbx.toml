@@ -10,6 +10,13 @@ synth = "build/salmon_gbx/1_synth.v"
 odb = "build/salmon_gbx/6_final.odb"
 gds = "build/salmon_gbx/6_final.gds"
 
+# The functional mode reads constraints/salmon_gbx_func.sdc alone. The
+# flow's final stage, the own checks and the hand-off views also read
+# constraints/salmon_gbx_func_final.sdc, which names cells of the shift
+# clock stage that the synthesized netlist of the early run lacks; it only
+# disables arcs that the case analysis on scan_mode already cuts. On the
+# final database of top_route_16 the constrained, exceptions and sdc checks
+# passed with and without it.
 [[mode]]
 name = "func"
 sdc = ["constraints/salmon_gbx_func.sdc"]

@@ -13,9 +13,17 @@ read_spef $spef
 
 # write_timing_model counts a port's driving cell into every arc, so the
 # model is timed from the functional constraints without set_driving_cell.
-set source [open $::env(PROJECT)/constraints/${design}_func.sdc]
-set lines [lsearch -all -inline -not -glob [split [read $source] \n] set_driving_cell*]
-close $source
+# The constraints on cells that only the final database holds follow, where
+# the level has them (constraints/salmon_gbx_func_final.sdc).
+set lines {}
+foreach name [list ${design}_func.sdc ${design}_func_final.sdc] {
+  set path $::env(PROJECT)/constraints/$name
+  if {$name eq "${design}_func.sdc" || [file exists $path]} {
+    set source [open $path]
+    lappend lines {*}[lsearch -all -inline -not -glob [split [read $source] \n] set_driving_cell*]
+    close $source
+  }
+}
 file mkdir $handoff_dir/work
 set sdc $handoff_dir/work/${design}_liberty_$corner.sdc
 set copy [open $sdc w]

@@ -49,6 +49,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_top_built_constraints
+read_constraints $::env(PROJECT)/constraints/salmon_gbx_func_final.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }

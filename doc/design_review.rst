@@ -244,8 +244,8 @@ The routed tops (top_route_3 to top_route_12) brought findings that the plan had
      - Built and routed once, not met. The ECO's repair on top_route_9 gave 84.6 ps at SS and 88.7 ps at FF on extracted parasitics ahead of its route. Its route of every signal net ended clean, but the final stage read 185.7 ps at SS and 159.8 ps at FF: the clock driver sizing had resized a repeater on a long branch (wire24617), whose net was then routed again through the congested release merge field and came out 79 ps slower at both corners (runs/top_route_9.rst, ECO with every signal net routed again). Since 0eefbfd the clock nets that the ECO touches keep the route stage's guides; on top_route_10 the latest registers still came 44 ps later through the ECO's route (runs/top_route_10.rst)
    * - F7
      - In shift each partition's rxclk and core_clk pins take scan_clk through different clock muxes and separate lines from the scan_clk port, so they share only the port buffer and one AND gate. The shift stage aligned their mean arrivals within 15 ps at SS on placement estimates, and later stages moved the core_clk branches. With both pins carrying the 5% derating on about 500 ps of unshared path each, the crossings between the partition's rxclk and core_clk flops fail hold in both directions, so no delay at the rxclk mux meets both. Fix built (c28839c): the shift clock stage after the ECO (flow/salmon_gbx/shift_clock.tcl) takes each rxclk mux's scan input from the partition's own core_clk branch beside its core_clk pin, through an inverter and a NOR2 with the mux select, so that the two pins share the path down to the branch, and repairs hold in shift on the top's own paths.
-     - top_route_9: flat timing in shift, hold on these paths -81.6 ps at SS and -110.3 ps at FF without the ECO, -54.1 and -94.4 ps with it. top_route_14: -86.6 ps at SS in u_receiver_3 (write pointer to its first synchronizer stage), and in u_receiver_2, whose pins stood within 1.6 ps at SS, -26.3 ps that way and -18.4 ps the other way; -93.3 ps at FF (1,630 endpoints). First run of the fix (top_route_15, on top_route_14's ECO database), ahead of its route: rxclk pins 1.3 to 5.4 ps from their core_clk pins at SS and 1.6 to 5.3 ps at FF, and shift hold in the stage's timing on the partitions' views +8.8 ps at SS and +8.0 ps at FF after 132 hold buffers
-     - Built, not yet judged: top_route_15 had not reached its final database when this was written, so flat timing of the fix has not run. Sign-off reads the partitions as timing views and does not see these paths; only the own flat timing does
+     - top_route_9: flat timing in shift, hold on these paths -81.6 ps at SS and -110.3 ps at FF without the ECO, -54.1 and -94.4 ps with it. top_route_14: -86.6 ps at SS in u_receiver_3 (write pointer to its first synchronizer stage), and in u_receiver_2, whose pins stood within 1.6 ps at SS, -26.3 ps that way and -18.4 ps the other way; -93.3 ps at FF (1,630 endpoints). The fix on top_route_14's ECO database (top_route_16; top_route_15 stopped before its route ended): rxclk pins 1.3 to 5.4 ps from their core_clk pins at SS and 1.6 to 5.3 ps at FF, shift hold in the stage's timing on the partitions' views +8.8 ps at SS and +8.0 ps at FF after 132 hold buffers, and in flat timing of the final database +11.2 ps at SS and -0.6 ps at FF, on 2 endpoints outside the partitions (u_axil_regs.s_axil_rdata[22] and [16] to their ports)
+     - Built (c28839c, 64e131d) and met: no shift hold miss is left on the partitions' crossings in flat timing of top_route_16 at SS or FF (runs/top_route_16.rst). Sign-off reads the partitions as timing views and does not see these paths; only the own flat timing does
    * - F8
      - The ECO's balance chose the 88 ps window that holds the most sinks, and each partition counted as one sink, although its flops cannot move, since its clock paths stay as the shift stage aligned them. The balance was also blind to the data paths: an early SRAM took delay buffers that its failing read path then paid for. The window now holds the partitions' flops, and an early register or SRAM that starts a failing setup path stays early. Meeting the 100 ps skew with the SRAM clock pins counted and the release path's setup at once is not possible on this layout: the SRAM reads that start the release path would have to be delayed into the window by up to 50 ps.
      - top_route_10, first ECO run: u_receiver_0's flops 24 ps above the window, spread 112.3 ps at SS, setup -106.5 ps from bank 0's SRAM after two delay buffers

@@ -5,6 +5,8 @@ salmon_gbx is a hard block that the DSP places once for each of its eight PAM4 l
 
 Chip integration plans with the outline of the specification (Floorplan, Outline), a die of 652.752 x 166.590 um with partitions of 125.064 x 54.0 um. The final databases of top_route_10 (the top after its ECO stage) and module_receiver_route_5 have this outline. The release run took both through ``make signoff`` and wrote their hand-off views with ``make views``, and the figures in these notes come from them. module_receiver_route_5 has the same routed views as module_receiver_route_4, and its sign-off figures equal that run's.
 
+These notes have not been measured again since. The current databases are top_route_16 (top_route_14's layout on the RTL of e4c6589 with the shift clock stage) and module_receiver_route_6, and ``make views PARTITION_RUN=module_receiver_route_6 TOP_RUN=top_route_16`` writes their hand-off views. Their pin orders equal those of release 1.0, and their sign-off, flat timing and clock figures are in the README (Status) and runs/top_route_16.rst. The figures below, and the open items under Not checked, are those of top_route_10 and module_receiver_route_5.
+
 Clocks
 ------
 
@@ -324,6 +326,9 @@ The constraints are delivered as they are in constraints/, one file for each lev
    * - salmon_gbx_func.sdc
      - func
      - core_clk, cfg_clk, rxclk0 to rxclk3 on phy0_rxclk to phy3_rxclk. scan_mode, scan_en and scan_clk held at 0
+   * - salmon_gbx_func_final.sdc
+     - func
+     - read after salmon_gbx_func.sdc on the final layout: disables the clock input arc of the four scan_share_gate NOR2s of the shift clock stage, which the case analysis on scan_mode already cuts, so that core_clk is no second clock at the partitions' rxclk pins
    * - salmon_gbx_shift.sdc
      - shift
      - scan_clk alone. scan_mode held at 1 and the functional clock ports at 0, and scan_en timed as a tester input

@@ -607,7 +607,7 @@ Every later global route lays the clock nets anew, and with the overflow that ea
 
 Each clock_mux is an AO21 that takes scan_clk AND scan_mode at one input and NOT scan_mode at another. Both nets run from the west edge in two lines of repeaters, one every 60 um: one line along the channel south of the partitions to the four rxclk muxes, and one along the channel between the partitions and the banks and then north between banks 1 and 2 to the core_clk and cfg_clk muxes. scan_clk has no insertion target. In shift every tree carries scan_clk, and the core_clk tree is the deepest, so each other mux takes a chain of delay buffers at its scan input until the mean scan_clk arrival at its tree's registers, the partitions' flops counted with the partitions' own insertion, is within 15 ps of that of the core_clk registers at SS. Shift data then launch and capture on one balanced clock, and hold repair in shift needs far fewer buffers. The functional clocks do not pass these chains.
 
-The rxclk muxes keep that scan input only up to the ECO stage. A partition's crossings between its rxclk and core_clk flops are timed in shift across its two pins, and with paths that share only the port buffer and the AND gate, the 5% derating of each side took more than their hold margin (design review F7). The shift clock stage after the ECO (flow/salmon_gbx/shift_clock.tcl) therefore takes each rxclk mux's scan input from the partition's own core_clk branch: an inverter on a net of the branch beside the core_clk pin drives a wire over the partition to a NOR2 beside the mux, whose other input is the mux's select (NOT scan_mode). The NOR2 gives the branch's clock AND scan_mode, so the mux passes phy_rxclk in the functional mode and scan_clk in shift as before, and the two pins share the scan_clk path down to the branch. The branch net is chosen so that the rxclk pin arrives within a few ps of the core_clk pin at SS, and delay buffers behind the NOR2 take up any rest. The south scan clock line and the rxclk muxes' delay chains then drive nothing and are removed; the south select line stays. The same stage repairs hold in shift on the top's own paths, which the ECO's functional hold repair does not see.
+The rxclk muxes keep that scan input only up to the ECO stage. A partition's crossings between its rxclk and core_clk flops are timed in shift across its two pins, and with paths that share only the port buffer and the AND gate, the 5% derating of each side took more than their hold margin (design review F7). The shift clock stage after the ECO (flow/salmon_gbx/shift_clock.tcl) therefore takes each rxclk mux's scan input from the partition's own core_clk branch: an inverter on a net of the branch beside the core_clk pin drives a wire over the partition to a NOR2 beside the mux, whose other input is the mux's select (NOT scan_mode). The NOR2 gives the branch's clock AND scan_mode, so the mux passes phy_rxclk in the functional mode and scan_clk in shift as before, and the two pins share the scan_clk path down to the branch. The branch net is chosen so that the rxclk pin arrives within a few ps of the core_clk pin at SS, and delay buffers behind the NOR2 take up any rest. The south scan clock line and the rxclk muxes' delay chains then drive nothing and are removed; the south select line stays. The same stage repairs hold in shift on the top's own paths, which the ECO's functional hold repair does not see. In the functional mode the case analysis on scan_mode holds each NOR2's output at 0, but the timer's clock network passes constants and would count core_clk as a second clock at the partitions' rxclk pins, so constraints/salmon_gbx_func_final.sdc disables the NOR2's arc from the branch clock in that mode, on the final database only.
 
 Scan
 ----

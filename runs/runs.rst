@@ -379,3 +379,11 @@ once global and detailed routing have run.
      - not routed
      - not routed
      - not measured
+   * - top_route_16
+     - top_route_14's ECO database with the shift clock stage of 64e131d (top_route_15's stage with the two shorted nets routed again): route of 56,144 nets clean after its twelfth pass, stage 1 h 47 min; final setup -114.5 ps at SS (94 endpoints), hold met; flat shift hold +11.2 ps at SS and -0.6 ps at FF (2 endpoints, top-level port paths); core_clk skew 111.9 ps at SS with the SRAMs; sign-off OPEN on setup after a first run that failed only on stale pending rows (runs/top_route_16.rst)
+     - -114.5 (final, SS)
+     - -3,427
+     - +5.0 (sign-off, shift SS)
+     - 109 (top_route_14)
+     - 0 router
+     - 99,248.5 (final with fill)

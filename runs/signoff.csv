@@ -16,16 +16,16 @@ module_receiver,timed_endpoints,29186
 module_receiver,wire_length_um,119807
 salmon_gbx,bench_blocks_per_kcycle,861
 salmon_gbx,bench_latency_cycles,12
-salmon_gbx,cell_area_um2,6763.5
+salmon_gbx,cell_area_um2,6769.65
 salmon_gbx,core_area_um2,105221
 salmon_gbx,die_area_um2,108742
 salmon_gbx,excepted_endpoints,224
 salmon_gbx,exceptions,15
-salmon_gbx,hold_slack_ns,-0.020242
+salmon_gbx,hold_slack_ns,0.005027
 salmon_gbx,max_delays_ns,0.4
 salmon_gbx,period_ns,0.88889
-salmon_gbx,power_mw,189.579
-salmon_gbx,setup_slack_ns,-0.122831
+salmon_gbx,power_mw,189.612
+salmon_gbx,setup_slack_ns,-0.114461
 salmon_gbx,synth_cells,28594
 salmon_gbx,timed_endpoints,46282
-salmon_gbx,wire_length_um,1.3815e+06
+salmon_gbx,wire_length_um,1.38165e+06

@@ -44,6 +44,31 @@ From the final stage's own report (6_final.log), extracted:
    hold core_clk, FF                  -0.6 ps                  +5.5 ps
    core_clk skew with SRAMs, SS       109.9 ps (own check)     94.1 ps in the stage's report, 111.9 ps in the own check
 
+Sign-off
+--------
+
+``signoff run signoff/salmon_gbx.toml --record`` on the final database, first
+with the pending rows of top_route_14:
+
+.. code-block:: text
+
+   SIGNOFF FAIL salmon_gbx (not signed off): 27 passed; failed: slack, clocks
+   fail pending/hold/*: nothing fails under the pending row salmon_gbx:slack:hold/*
+   fail pending/slew/*: nothing fails under the pending row salmon_gbx:clocks:slew/*
+   fail setup/func/SS: -0.11446 ns, 94 of 18679 endpoints, worst g_module[3].u_flit_writer.held_west[2] to u_input_gate_east.u_icg_copy15/ENA
+
+Every hold item passes in both modes at SS, TT and FF (worst +5.0 ps, shift
+at SS, s_axil_wdata[12] to u_axil_regs.w_data[12]), and so does the
+register clock slew. Setup at TT is +81.2 ps and at FF +149.2 ps. With the
+two rows removed, a second run on the same database read::
+
+    SIGNOFF OPEN salmon_gbx (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+ir 1.54% on VDD and 1.45% on VSS, power 189.6 mW on the workload, mutants
+30 of 30 and 19 of 20, coverage 100% of lines and 99.5% of branches.
+``signoff run --only constrained,exceptions,sdc`` passed with and without
+constraints/salmon_gbx_func_final.sdc in the functional mode's list.
+
 Own checks
 ----------
 
@@ -63,6 +88,17 @@ The two shift misses at FF run from u_axil_regs.s_axil_rdata[22] and [16],
 clocked by scan_clk through the cfg_clk mux, to the s_axil_rdata ports.
 
 make scan-shift-top passes (48 chains, 34,425 flops, 1,091 cycles on this
-run's netlists), and make scan-func-check passes. make check-floorplan-top
+run's netlists), as do make scan-shift-partition, make scan-func-check and
+make fourstate. make check-floorplan-top
 fails only on the seven core_clk chains of 914 or 915 flops against 905, as
 before.
+
+Views
+-----
+
+``make views PARTITION_RUN=module_receiver_route_6 TOP_RUN=top_route_16``
+wrote both levels' hand-off views; the pin orders equal the committed ones
+but for their headers. ``make gray-bus-report`` with the same names, at
+f766cce: 35 of 35 checks pass at SS and at FF, spread at most 21.4 ps and
+flight at most 155.1 ps (doc/salmon_gbx.gray_bus.txt). ``make top-picture``
+drew runs/pictures/top_route_16_layout.png.

@@ -2,24 +2,22 @@
 
 salmon-gbx is the die-to-die ADC sample receiver of one 212.5 Gb/s PAM4 lane of a 1.6T optical DSP, in ASAP7. It receives flits from a chiplet-attached ADC over four D2D modules of eight lanes, each on its own forwarded 1 GHz clock, deskews the lanes on a periodic marker, checks a CRC-8 per lane, crosses into the 1.125 GHz core clock through elastic buffers, reorders the flits in sixteen SRAM macros, requests retransmission of damaged or missing flits, and delivers 116-sample blocks in sequence order to the DSP. The top level `salmon_gbx` holds four copies of the hardened partition `module_receiver`.
 
-![Routed top level, top_route_10](runs/pictures/top_route_10_layout.png)
+![Routed top level, top_route_16](runs/pictures/top_route_16_layout.png)
 
-The routed top level of release 1.0 (top_route_10), drawn by flow/common/picture.tcl (`make top-picture`) with wires, fill and taps hidden. Cells are shaded by unit as the legend gives, and the SRAM macros, the four partitions and the placement regions are outlined in grey. The partition of the same run is drawn in [runs/pictures/module_receiver_route_5_layout.png](runs/pictures/module_receiver_route_5_layout.png) (`make partition-picture`). The partition on the current RTL (module_receiver_route_6) is drawn the same way in [runs/pictures/module_receiver_route_6_layout.png](runs/pictures/module_receiver_route_6_layout.png).
+The routed top level of top_route_16, drawn by flow/common/picture.tcl (`make top-picture`) with wires, fill and taps hidden. Cells are shaded by unit as the legend gives, and the SRAM macros, the four partitions and the placement regions are outlined in grey. Its partition (module_receiver_route_6) is drawn in [runs/pictures/module_receiver_route_6_layout.png](runs/pictures/module_receiver_route_6_layout.png) (`make partition-picture`). Release 1.0's top (top_route_10) is drawn in [runs/pictures/top_route_10_layout.png](runs/pictures/top_route_10_layout.png), its partition (module_receiver_route_5) in [runs/pictures/module_receiver_route_5_layout.png](runs/pictures/module_receiver_route_5_layout.png).
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and clocking ([specification](doc/specification.rst)), the [interface](doc/interface.rst) at every port and register, the [protocol model](doc/protocol_model.rst), the [integration notes](doc/integration.rst), the [verification reference](doc/verification.rst) and the [design review](doc/design_review.rst). The flow's runs are recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-The RTL changed at e4c6589 (three port faults, see RTL freeze), so both levels were built again from it by `make signoff` in a clean clone whose build folder started empty (module_receiver_route_6 and top_route_14, runs/top_route_14.rst):
+The RTL changed at e4c6589 (three port faults, see RTL freeze), so both levels were built again from it by `make signoff` in a clean clone whose build folder started empty (module_receiver_route_6 and top_route_14, runs/top_route_14.rst). The top then took the shift clock stage (design review F7) on top_route_14's ECO database: top_route_16 (runs/top_route_16.rst), in a copy of that build folder, where every stage up to the ECO kept its digest.
 
-- `module_receiver`: SIGNOFF PASS. The partition is signed off.
-- `salmon_gbx` (top_route_14, the final database after the ECO stage): not signed off. 25 checks pass, among them drc, lvs, routing, grid, ir (1.54% against 2.0%), crossings and every function check. Setup misses by 122.8 ps at SS on 89 endpoints (TT and FF meet it), func hold by 0.6 ps at FF on one endpoint, shift hold by up to 20.2 ps at SS, and one register clock pin's slew is 64.8 ps at TT against 60 ps. Slew, output setup and port skew now meet their limits. Each miss stands in [signoff/pending](signoff/pending). The release run read SIGNOFF FAIL only because the pending rows of slew, output setup and port skew, which matched nothing, were still listed. With them removed, a second sign-off run on the same database reads SIGNOFF OPEN (27 passed, slack and clocks open).
-- Own checks: 10 of 16 pass. Flat timing fails in both modes, and the top's core_clk skew is 109.9 ps at SS against 100 ps (90.5 ps at FF), with an insertion of 500.6 ps against 595 ps. The scan shift simulations, the scan func proof and the four-state simulation pass, and the floorplan check of the top fails only on the length of its seven core_clk scan chains.
-- `make views` has not been run on these databases, so the views, pin orders, Gray-bus report and layout pictures in the repository are still those of release 1.0 (78ef6b6, top_route_10 on the RTL before e4c6589).
+- `module_receiver` (module_receiver_route_6): SIGNOFF PASS. The partition is signed off. The shift clock stage changes only the top.
+- `salmon_gbx` (top_route_16, the final database after the shift clock stage): not signed off. SIGNOFF OPEN: 28 checks pass, among them drc, lvs, routing, grid, ir (1.54% against 2.0%), crossings, clocks and every function check; only setup is open. Setup misses by 114.5 ps at SS on 94 endpoints (TT +81.2 ps and FF +149.2 ps meet it). Hold is met in both modes at every corner (+5.0 ps at worst, shift at SS), and the register clock slew is met. The miss stands in [signoff/pending](signoff/pending). The first sign-off run of this database read SIGNOFF FAIL only because the pending rows of hold and clock slew from top_route_14 matched nothing; a second run on the same database, with them removed, reads SIGNOFF OPEN.
+- Own checks: 13 of 16 pass. Flat timing in shift meets hold at SS (+11.2 ps, against -86.6 ps on top_route_14) and misses it at FF by 0.6 ps on two top-level paths from the AXI read data registers to their ports; in func it meets hold and misses setup by 114.5 ps at SS. The top's core_clk skew is 111.9 ps at SS against 100 ps (88.5 ps at FF), with an insertion of 503.7 ps against 595 ps. The scan shift simulations of the top and of the partition and the scan func proof pass on the netlists of top_route_16 and module_receiver_route_6, and the four-state simulation of the RTL passes. The floorplan check of the top fails only on the length of its seven core_clk scan chains.
+- The hand-off views (`make views`), the pin orders in doc/pins, the Gray-bus report in doc/ and the top's layout picture are those of top_route_16 on module_receiver_route_6.
 
-Release 1.0 (78ef6b6, runs/release_1_0.rst) was built on the RTL before the fix, with the partition signed off and the top at setup -186.7 ps and hold -49.8 ps. The runs that followed it worked on the ECO stage (top_route_11 to top_route_13): placement estimates for the ECO's new nets, no smallest buffers in its slew repair, drive sizing on near-failing paths, the route stage's guides kept for every net that the repair left alone or only resized (design review F9 and F10), and global routes that take critical nets first on layers chosen by resistance (design review F11). top_route_14 carries all of them. Its worst setup path now ends at a clock gate enable of a flit writer's input copy in module 3, not on the release bus, and was not traced. In shift, flat timing of top_route_14 also misses hold inside the partitions, by 86.6 ps at SS and 93.3 ps at FF, since each partition's two clock pins take scan_clk by separate paths (design review F7).
-
-The flow now has a shift clock stage after the ECO (c28839c, flow/salmon_gbx/shift_clock.tcl, `make top-shift-clock`): each rxclk mux takes scan_clk from its partition's own core_clk branch, so that the partition's two clock pins share their path, and hold is repaired in shift. Its first run, top_route_15 on top_route_14's ECO database (runs/top_route_15.rst), had not reached a final database when this was written, so the figures above and in signoff/pending are still those of top_route_14.
+Release 1.0 (78ef6b6, runs/release_1_0.rst) was built on the RTL before the fix, with the partition signed off and the top at setup -186.7 ps and hold -49.8 ps. The runs that followed it worked on the ECO stage (top_route_11 to top_route_13): placement estimates for the ECO's new nets, no smallest buffers in its slew repair, drive sizing on near-failing paths, the route stage's guides kept for every net that the repair left alone or only resized (design review F9 and F10), and global routes that take critical nets first on layers chosen by resistance (design review F11). top_route_14 carries all of them, and top_route_16 adds the shift clock stage (flow/salmon_gbx/shift_clock.tcl, `make top-shift-clock`): each rxclk mux takes scan_clk from its partition's own core_clk branch, so that the partition's two clock pins share their path, and hold is repaired in shift. The worst setup path ends at a clock gate enable of a flit writer's input copy in module 3, not on the release bus, and was not traced.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,19 +32,19 @@ The flow now has a shift clock stage after the ECO (c28839c, flow/salmon_gbx/shi
 | Die area | at most 6,800 um² partition, 109,500 um² top | 6,753.5 um² partition, 108,741.96 um² top | sign-off goals, release 1.0 (78ef6b6) |
 | Top utilization | 53% | 53.6% at the start, 55.9% routed | own check targets, top_route_10, release 1.0 (78ef6b6) |
 | Channels between partitions | at most 12 um | 10.152 um | top_place_3 |
-| Top global route | no overflow over the SRAM band | 109 gcells at the global route stage of top_route_14 (73 on top_route_13); routed in detail with no violation; open | top_route_14 |
-| rxclk insertion and skew | 350 ps, 80 ps | at most 244.7 ps, 46.6 ps skew at SS | own check clock_targets on top_route_14 |
-| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | routed and extracted: 500.6 ps at SS; skew 109.9 ps at SS and 90.5 ps at FF with the SRAM clock pins (88.5 and 75.9 ps among the registers and partition flops in the final stage); skew open at SS | own check clock_targets and final stage, top_route_14 |
-| cfg_clk insertion | 350 ps | 336.8 ps mean, routed | own check clock_targets on top_route_10, release 1.0 (78ef6b6) |
+| Top global route | no overflow over the SRAM band | 109 gcells at the global route stage of top_route_14 (73 on top_route_13); routed in detail with no violation, and the shift clock stage's route of top_route_16 too; open | top_route_14, top_route_16 |
+| rxclk insertion and skew | 350 ps, 80 ps | at most 244.7 ps, 46.6 ps skew at SS | own check clock_targets on top_route_16 |
+| core_clk insertion and skew | 595 ps, 100 ps across the hierarchy | routed and extracted: 503.7 ps at SS; skew 111.9 ps at SS and 88.5 ps at FF with the SRAM clock pins (94.1 and 71.9 ps in the final stage's report); skew open at SS | own check clock_targets and final stage, top_route_16 |
+| cfg_clk insertion | 350 ps | 337.7 ps mean, 339.5 ps at most, routed, at SS | own check clock_targets on top_route_16 |
 | SLVT share | at most 25% of cells | 3.5% partition, 15.3% top | own check targets, module_receiver_route_5 and top_route_10, release 1.0 (78ef6b6) |
-| Gray-bus spread and flight | 120 ps, 800 ps | all four instances at the top: at most 28.0 ps and 188.2 ps at SS and FF (68 of 68 checks pass) | make gray-bus-report on top_route_10, release 1.0 (78ef6b6), doc/salmon_gbx.gray_bus.txt |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.229%; top 1.54% (worst of VDD and VSS) | sign-off ir check, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
+| Gray-bus spread and flight | 120 ps, 800 ps | all four instances at the top: at most 21.4 ps and 155.1 ps at SS and FF (70 of 70 checks pass) | make gray-bus-report on top_route_16 and module_receiver_route_6, doc/salmon_gbx.gray_bus.txt |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.229%; top 1.54% (worst of VDD and VSS) | sign-off ir check, top_route_16 and module_receiver_route_6 |
 | Partition setup and hold at sign-off | met in both modes, 6 ps hold margin kept | setup +69.7 ps; hold +9.6 ps (worst of modes and corners) | module_receiver_route_6 |
-| Top setup and hold | met in both modes | sign-off: setup -122.8 ps at SS (TT +84.6 ps, FF +155.7 ps), func hold -0.6 ps at FF, shift hold -20.2 ps at SS; flat: func setup -122.8 ps at SS, hold -0.6 ps at FF, shift hold -86.6 ps at SS and -93.3 ps at FF; open | sign-off and own check flat_timing on top_route_14 |
+| Top setup and hold | met in both modes | sign-off: setup -114.5 ps at SS (TT +81.2 ps, FF +149.2 ps), hold met (+5.0 ps at worst); flat: func setup -114.5 ps at SS, func hold met, shift hold +11.2 ps at SS and -0.6 ps at FF (2 endpoints); open | sign-off and own check flat_timing on top_route_16 |
 | Partition routing | no overflow, no DRC | 0 overflow, 0 router and deck violations | module_receiver_route_6 |
-| Scan chains | 10 a partition, 48 at the top, each shifts | all 48 shift on the top's final netlist with the partition's (34,420 flops, 1,091 cycles); the top's seven core_clk chains hold 914 or 915 flops against the 905 of the floorplan check | make scan-shift-top and make check-floorplan-top, release 1.0 (78ef6b6) |
-| Four-state reset | no control output unknown after reset | passes | make fourstate, release 1.0 (78ef6b6) |
-| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN (slack and clocks open, every miss in signoff/pending; the release run's FAIL came from stale pending rows), both recorded in runs/signoff.csv | module_receiver_route_6 and top_route_14 |
+| Scan chains | 10 a partition, 48 at the top, each shifts | all 48 shift on the top's final netlist with the partition's (34,425 flops, 1,091 cycles); the top's seven core_clk chains hold 914 or 915 flops against the 905 of the floorplan check | make scan-shift-top and make check-floorplan-top on top_route_16 |
+| Four-state reset | no control output unknown after reset | passes | make fourstate on the RTL of e4c6589 |
+| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF OPEN (slack open, its miss in signoff/pending; the first run's FAIL came from stale pending rows), both recorded in runs/signoff.csv | module_receiver_route_6 and top_route_16 |
 
 ## RTL freeze
 
@@ -58,7 +56,7 @@ Three faults seen at the ports were mended under the freeze at e4c6589. Each has
 - A lane 0 CRC failure is handled as the module's own whatever its header bits 1:0 read. Only a flit whose lane 0 CRC passes is dropped as another module's.
 - A restart of the request scan moves both of its stages to the head's group, so the requests of one group leave in consecutive cycles.
 
-The partition was laid out again from that RTL and signed off (module_receiver_route_6, SIGNOFF PASS). The top's layout on it is top_route_14.
+The partition was laid out again from that RTL and signed off (module_receiver_route_6, SIGNOFF PASS). The top's layout on it is top_route_14, with the shift clock stage top_route_16.
 
 ## Tools
 
@@ -82,7 +80,7 @@ Every stage saves its database under `build/`, and a stage is redone only when t
 
 ## Views for chip integration
 
-`make views` writes the views of both levels that chip integration takes into `build/handoff/LEVEL/`, from the final databases. The runs that built those databases must be named, for example `make views PARTITION_RUN=module_receiver_route_5 TOP_RUN=top_route_10`, as the release run did. Each openroad session runs on four threads, so the target is run without `-j`. A final database whose stages must not be checked again is named with `-o` (`make -o build/salmon_gbx/6_final.odb views ...`).
+`make views` writes the views of both levels that chip integration takes into `build/handoff/LEVEL/`, from the final databases. The runs that built those databases must be named, for example `make views PARTITION_RUN=module_receiver_route_6 TOP_RUN=top_route_16`, which wrote the current views (release 1.0 wrote its own with module_receiver_route_5 and top_route_10). Each openroad session runs on four threads, so the target is run without `-j`. A final database whose stages must not be checked again is named with `-o` (`make -o build/salmon_gbx/6_final.odb views ...`).
 
 | File | Contents and use |
 |---|---|
@@ -91,11 +89,11 @@ Every stage saves its database under `build/`, and a stage is redone only when t
 | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | timing models at SS, TT and FF, written one corner a session from the functional constraints without `set_driving_cell` |
 | `LEVEL.v` | final netlist, without fill, tap and decap cells |
 | `LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef` | parasitics extracted from the final database for each sign-off corner, all three equal because ASAP7 has one set of extraction rules |
-| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode, read from `constraints/` on the final layout at SS and FF and written out by OpenSTA, with each port budget tied to its reference register |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode, read from `constraints/` on the final layout at SS and FF (for the top's functional mode with `constraints/salmon_gbx_func_final.sdc` after `salmon_gbx_func.sdc`) and written out by OpenSTA, with each port budget tied to its reference register |
 | `LEVEL.pins.txt` | pin order, one line a pin with its layer, edge, offset along the edge in um and name (supply pins are left out) |
 
-The top's models and constraints are built on the partition's views in `build/handoff/module_receiver/`, not on those in `build/module_receiver/views/`. The written constraints carry no comments, so the reasons for each exception are read in `constraints/`. The slow model of top_route_10 gives core_clk clock tree arcs of 388.2 to 581.2 ps, where the final stage reports 426.7 to 578.0 ps at the top's registers. The typical and fast models were not read for this. Insertion and skew for chip timing are taken from the tables of the integration notes.
+The top's models and constraints are built on the partition's views in `build/handoff/module_receiver/`, not on those in `build/module_receiver/views/`. The written constraints carry no comments, so the reasons for each exception are read in `constraints/`. The slow model of top_route_10 gave core_clk clock tree arcs of 388.2 to 581.2 ps, where its final stage reported 426.7 to 578.0 ps at the top's registers; the models of top_route_16 were not read for this, nor were the typical and fast models. Insertion and skew for chip timing are taken from the tables of the integration notes.
 
 The pin orders are also copied to `doc/pins/`, where they are committed. `make check-floorplan-top` fails when the top's final database differs from its committed pin order, so `make views-pins` is run again after every final run of the top. The partition's committed pin order is not compared by any check.
 
-`make gray-bus-report`, with the same run names, writes `build/handoff/salmon_gbx/salmon_gbx.gray_bus.txt`: every Gray pointer bit of the four partition copies, timed flat at SS and FF, with its flight from launch to the first synchronizer stage, its clock latencies, its arrival and its skew within the bus. A figure whose path crosses a net that also loads an SRAM pin rests on the SRAM's typical view and is marked as an estimate. The report of release 1.0 (top_route_10, on the partition of module_receiver_route_5) is committed as [doc/salmon_gbx.gray_bus.txt](doc/salmon_gbx.gray_bus.txt): all 34 checks pass at SS and at FF.
+`make gray-bus-report`, with the same run names, writes `build/handoff/salmon_gbx/salmon_gbx.gray_bus.txt`: every Gray pointer bit of the four partition copies, timed flat at SS and FF, with its flight from launch to the first synchronizer stage, its clock latencies, its arrival and its skew within the bus. A figure whose path crosses a net that also loads an SRAM pin rests on the SRAM's typical view and is marked as an estimate. The report of top_route_16, on the partition of module_receiver_route_6, is committed as [doc/salmon_gbx.gray_bus.txt](doc/salmon_gbx.gray_bus.txt): all 35 checks pass at SS and at FF.

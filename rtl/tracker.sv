@@ -213,7 +213,12 @@ module tracker #(
   assign disabled_next = ~module_enabled[next_bank] & later_next;
   assign timeout_next = ~release_now & later_now & (turn_count == 8'(TURN_CYCLES - 2));
   assign release_next = head_sync & (next_held | (accept_head != 4'd0) | guard_next | disabled_next | timeout_next);
-  assign idle = head_sync & (module_enabled == 4'd0) & (newest_valid == 4'd0) & ~release_now;
+  // The head stops only when nothing is held, being checked or decided for
+  // release. newest_valid shows a flit accepted in this cycle only from the
+  // next, and a release decided now takes place next cycle, so both this
+  // cycle's flits and release_next hold the head.
+  assign idle = head_sync & (module_enabled == 4'd0) & (newest_valid == 4'd0) & (flit_valid == 4'd0)
+              & ~release_now & ~release_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -213,12 +213,24 @@ module tracker #(
   assign disabled_next = ~module_enabled[next_bank] & later_next;
   assign timeout_next = ~release_now & later_now & (turn_count == 8'(TURN_CYCLES - 2));
   assign release_next = head_sync & (next_held | (accept_head != 4'd0) | guard_next | disabled_next | timeout_next);
-  // The head stops only when nothing is held, being checked or decided for
-  // release. newest_valid shows a flit accepted in this cycle only from the
-  // next, and a release decided now takes place next cycle, so both this
-  // cycle's flits and release_next hold the head.
-  assign idle = head_sync & (module_enabled == 4'd0) & (newest_valid == 4'd0) & (flit_valid == 4'd0)
-              & ~release_now & ~release_next;
+
+  // The head stops after 32 quiet cycles, since flits can still arrive until
+  // status_aligned falls, a few rxclk and core_clk cycles after LANE_ENABLE
+  // is cleared. A flit checked or a release decided restarts the count.
+  logic       quiet;
+  logic [4:0] quiet_count;
+
+  assign quiet = head_sync & (module_enabled == 4'd0) & (newest_valid == 4'd0) & (flit_valid == 4'd0)
+               & ~release_now & ~release_next;
+  assign idle = quiet & (quiet_count == 5'd31);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !quiet) begin
+      quiet_count <= 5'd0;
+    end else if (quiet_count != 5'd31) begin
+      quiet_count <= quiet_count + 5'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

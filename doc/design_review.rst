@@ -135,7 +135,7 @@ Second review
    * - C4
      - With every module disabled and nothing held, no turn begins and the head stays put. After re-enabling, the numbers have moved on by the time spent disabled (about 2,900 after 3 us), land in the behind class and are dropped until core reset.
      - serious
-     - When no module is enabled and nothing is held, the head stops and becomes unsynchronized, and the first accepted flit after an enable sets it again.
+     - When no module is enabled and for 32 core cycles nothing is held, checked or released, the head stops and becomes unsynchronized, and the first accepted flit after an enable sets it again.
      - bench run enable (all modules disabled for 5 us)
      - Built. Bench run passes
    * - C5

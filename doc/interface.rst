@@ -578,7 +578,7 @@ While the head is unsynchronized, the first good flit sets the head to s - 3 and
 
 A good flit in the jump class is dropped and its number kept as the jump candidate. A good jump-class flit in a later cycle whose number is within 16 of the candidate in either direction (modulo 4096, equal numbers included) confirms the jump. Jump-class flits of the same cycle never confirm each other, and the lowest-numbered module's flit becomes the candidate. On a confirmed jump the head becomes unsynchronized, the confirming flit is dropped, the pending bits and the candidate are cleared, flits held under the old head are discarded without release, and JUMPS counts one. The next good flit then sets the head to s - 3 as above and clears the bitmap. A release already decided in the confirming cycle still takes place and leaves as an erasure. A jump-class flit that does not confirm replaces the candidate. Only good flits become or confirm candidates. The candidate is forgotten at core reset, at a confirmed jump and whenever the head is unsynchronized.
 
-When no module is enabled in the tracker's view and no flit is held, the head stops and becomes unsynchronized, and the pending bits, expected numbers and candidate are cleared. The first good flit after a module is enabled sets the head again.
+When no module is enabled in the tracker's view, and for 32 consecutive core cycles no flit is held, no writer presents a flit and no release takes place or is decided, the head stops and becomes unsynchronized, and the pending bits, expected numbers and candidate are cleared. The 32 cycles cover the time that status_aligned takes to fall after LANE_ENABLE is cleared (two rxclk synchronizer stages, the locked register and two core_clk stages, about 8 core cycles), so a flit that arrives in that time is accepted and released in order before the head stops. The first good flit after a module is enabled sets the head again.
 
 Expected numbers and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -284,7 +284,7 @@ Reorder and release
 
 The reorder buffer holds 256 flits, one row per sequence number modulo 256. The tracker releases the head flit when it has arrived, and releases it as an erasure (zeros with dsp_erasure) when it has been missing for 200 ns (225 core cycles) after its turn began. In 200 ns the link delivers at most 194 flits, so a single missing flit is erased before the window of 240 fills. The last 16 rows are a guard. When one module stops, the other three fill the window faster than the timer erases the stopped module's numbers, and flits at the guard force the missing heads out one per cycle. Three quarters of the blocks then still arrive and one quarter is erased, with no lock-up.
 
-A flit 256 to 2047 past the head is a jump. A second good jump-class flit confirms it, after which the next good flit sets the head again. A flit behind the head is dropped. A CRC failure or a sequence gap raises a retransmit request to the PHY sideband, kept as a pending bit for each row and sent one per cycle, oldest first. The PHY ignores requests for numbers it has not sent or no longer holds. After a reset, or when no module is enabled and nothing is held, the head is unsynchronized and the first accepted flit sets it three below its own number, so that flits in flight on the other modules land in the window. The rules as built, with the timing of a check, are in the interface specification (Tracking and release). They were model-checked in Murphi as described in the protocol model. Where the RTL differs from the model's rules, the difference is listed as open in the design review.
+A flit 256 to 2047 past the head is a jump. A second good jump-class flit confirms it, after which the next good flit sets the head again. A flit behind the head is dropped. A CRC failure or a sequence gap raises a retransmit request to the PHY sideband, kept as a pending bit for each row and sent one per cycle, oldest first. The PHY ignores requests for numbers it has not sent or no longer holds. After a reset, or when no module is enabled and for 32 core cycles nothing is held, checked or released, the head is unsynchronized and the first accepted flit sets it three below its own number, so that flits in flight on the other modules land in the window. The rules as built, with the timing of a check, are in the interface specification (Tracking and release). They were model-checked in Murphi as described in the protocol model. Where the RTL differs from the model's rules, the difference is listed as open in the design review.
 
 The guard acts on the newest distance registered in the cycle before, and a flit 256 or more past the head is a jump even while the guard releases. In the guard's regime an arrival therefore stays in the buffer only up to 15 numbers past a newest held flit at 240. Under heavy losses in that regime, two good flits past the guard can confirm a jump, which discards the held flits.
 

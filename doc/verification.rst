@@ -36,7 +36,7 @@ Counters are read at checkpoints on a drained link, where each change must equal
 Runs
 ----
 
-The wall times are from one ``make sim`` on the shared build machine and vary with its load. All twelve runs take about 6.5 s together. ``make sim`` starts resets from random register and SRAM contents (``+verilator+rand+reset+2``, seed ``SIM_SEED``, 1 by default), while the sign-off command starts every RTL run from zeros and runs the netlists from three random starts and from all ones.
+The wall times are from one ``make sim`` on the shared build machine and vary with its load. All twelve runs take about 9.5 s together. ``make sim`` starts resets from random register and SRAM contents (``+verilator+rand+reset+2``, seed ``SIM_SEED``, 1 by default), while the sign-off command starts every RTL run from zeros and runs the netlists from three random starts and from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +71,9 @@ The wall times are from one ``make sim`` on the shared build machine and vary wi
      - 0.63 s
      - A retransmission swept over the cycles around its own timeout, and a flit 256 ahead against the read of its row. core_clk held for 4 to 6.75 ns sixteen times, with no drop and no request. A jump confirmed while the head has waited about 200 cycles, with the flit that sets the new head swept over the cycles after the confirmation, so that the new head starts a turn of its own
    * - enable
-     - 22 us
-     - 0.65 s
-     - A module disabled for 10 us and re-enabled with a CRC error during recovery, phy0_rst_n alone in mid-traffic, every module disabled for 5 us, and each lane alone disabled on every module
+     - 64 us
+     - 2.08 s
+     - A module disabled for 10 us and re-enabled with a CRC error during recovery, phy0_rst_n alone in mid-traffic, every module disabled for 5 us, and each lane alone disabled on every module. Then LANE_ENABLE written to 0x7F7F7F7F and to 0 at full rate with the head caught up, 0 to 19 core cycles after module 0's marker slot starts, so that the tracker's view falls in every phase of the arrivals, the marker gap among them, while flits still arrive before status_aligned falls. A number counts as accepted when its last word left the sender no later than that of a block released as data after the write. Every accepted number must leave once, as data and in order, with no erasure in its place and no number leaving twice
    * - resets
      - 15 us
      - 0.64 s

@@ -632,7 +632,7 @@ module salmon_gbx_tb;
       end
     endcase
     case (name)
-      "enable": watchdog_ns = 40000.0;
+      "enable": watchdog_ns = 90000.0;
       "race": watchdog_ns = 30000.0;
       "counters": watchdog_ns = 150000.0;
       default: watchdog_ns = 20000.0;
@@ -1416,6 +1416,95 @@ module salmon_gbx_tb;
     end
   endfunction
 
+  // releases while the lane enables are cleared at full rate
+  bit trial_watch = 0;
+  seq_t trial_seq [$];
+  bit trial_erasure [$];
+
+  always @(negedge core_clk)
+    if (trial_watch && dsp_valid) begin
+      trial_seq.push_back(block_seq(dsp_block));
+      trial_erasure.push_back(dsp_erasure);
+    end
+
+  // A number counts as accepted when its last word left the sender no earlier
+  // than that of the last number released before the write, and no later than
+  // that of a block released as data since the write. The four rxclks are in
+  // phase and every module delivers in order, so such a flit reached the
+  // tracker no later than the released one.
+  function automatic bit accepted(seq_t s, real oldest_ns, real newest_ns);
+    return last_word_ns[s] >= oldest_ns && last_word_ns[s] <= newest_ns;
+  endfunction
+
+  task automatic enables_cleared(logic [31:0] value, int slot, int offset);
+    seq_t first;
+    seq_t expected;
+    real oldest_ns;
+    real newest_ns;
+    string line;
+    logic [31:0] status;
+
+    // full rate with the head caught up
+    resume();
+    run_ns(60.0);
+    wait (phy_slot[0] % MARKER_PERIOD != slot);
+    wait (phy_slot[0] % MARKER_PERIOD == slot);
+    @(posedge core_clk);
+    run_cycles(offset);
+    first = chk_last + 12'd1;
+    if (seq_distance(first, furthest_next()) > 24)
+      report_error($sformatf("lane enables %h at offset %0d: head %0d behind the senders at %0d", value, offset,
+                             first, furthest_next()));
+
+    trial_seq.delete();
+    trial_erasure.delete();
+    trial_watch = 1;
+    set_all_modules(EXPECT_EITHER, 0, 1, 0);
+    reg_write(REG_LANE_ENABLE, value);
+    run_ns(300.0);
+    trial_watch = 0;
+    reg_read(REG_STATUS, status);
+    if (status != 32'h000)
+      report_error($sformatf("lane enables %h at offset %0d: STATUS %h", value, offset, status));
+
+    // newest arrival shown by a data block
+    oldest_ns = last_word_ns[first - 12'd1];
+    newest_ns = oldest_ns;
+    line = "";
+    foreach (trial_seq[i]) begin
+      line = {line, trial_erasure[i] ? " e" : $sformatf(" %0d", trial_seq[i])};
+      if (!trial_erasure[i] && last_word_ns[trial_seq[i]] > newest_ns)
+        newest_ns = last_word_ns[trial_seq[i]];
+    end
+    $display("%0.3f ns: lane enables %h at slot %0d offset %0d after %0d:%s", $realtime, value, slot, offset,
+             first - 12'd1, line);
+
+    // every accepted number once, in order, as data
+    expected = first;
+    foreach (trial_seq[i]) begin
+      if (!trial_erasure[i] && trial_seq[i] != expected)
+        report_error($sformatf("lane enables %h at offset %0d: number %0d left, expected %0d", value, offset,
+                               trial_seq[i], expected));
+      if (trial_erasure[i] && accepted(expected, oldest_ns, newest_ns))
+        report_error($sformatf("lane enables %h at offset %0d: erasure in the place of accepted number %0d", value,
+                               offset, expected));
+      expected = trial_erasure[i] ? expected + 12'd1 : trial_seq[i] + 12'd1;
+    end
+    for (int k = 0; k < 64; k++)
+      if (accepted(expected + 12'(k), oldest_ns, newest_ns))
+        report_error($sformatf("lane enables %h at offset %0d: accepted number %0d never left", value, offset,
+                               expected + 12'(k)));
+
+    // realign, then drain the new head
+    chk_resync = 1;
+    reg_write(REG_LANE_ENABLE, 32'hFFFF_FFFF);
+    wait_status(32'h0FF, 32'h0FF, 1000.0, "realignment after the lane enables were cleared");
+    run_ns(20.0);
+    set_all_modules(EXPECT_DATA, 1, 0, 0);
+    drain();
+    chk_resync = 0;
+  endtask
+
   // lane enables and a PHY reset in mid-traffic
   task automatic test_enable();
     seq_t s;
@@ -1513,6 +1602,20 @@ module salmon_gbx_tb;
     for (int m = 0; m < 4; m++)
       expect_range(CNT_REALIGN + m, 0, 16);
     checkpoint("single lanes disabled");
+
+    // Every lane enable cleared 0 to 19 core cycles after module 0's marker
+    // slot starts, so that the view also falls in the marker gap, with nothing
+    // held and flits still to come before status_aligned falls.
+    for (int offset = 0; offset < 20; offset++) begin
+      /*verilator unroll_disable*/
+      enables_cleared(32'h7F7F_7F7F, 0, offset);
+      enables_cleared(32'h0000_0000, 0, offset);
+    end
+    expect_requests(0, 0);
+    expect_range(CNT_DROPPED, 0, 64);
+    for (int m = 0; m < 4; m++)
+      expect_range(CNT_REALIGN + m, 0, 32);
+    checkpoint("lane enables cleared at full rate");
   endtask
 
   // damaged copy still to be sent
@@ -2085,7 +2188,7 @@ module salmon_gbx_tb;
     reg_write(REG_COUNTER_CLEAR, 32'h1 << CNT_CRC);
     expect_reg(REG_CRC_ERRORS, 32'd0, "CRC_ERRORS_0 cleared on scan_clk");
     reg_write(REG_LANE_ENABLE, 32'h0000_0000);
-    run_ns(150.0);
+    run_ns(500.0);
     expect_reg(REG_STATUS, 32'h000, "every lane disabled on scan_clk");
     reg_write(REG_LANE_ENABLE, 32'hFFFF_FFFF);
     run_ns(100.0);

@@ -23,7 +23,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     -buffer_name port_buffer_$name -net_name port_net_$name
 }
 
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# The top-level cells spread out once the release regions are placed: from
+# an overflow of about 0.3 the wire length doubled while the overflow fell to
+# 0.1, and detailed placement then missed setup by 800 ps (top_route_17).
+# Placement therefore stops at 0.3 and leaves the rest to legalization.
+global_placement -timing_driven -density 0.60 -overflow 0.3 -pad_left 1 -pad_right 1
 
 # read bus slots
 # The SRAMs' read data pins all lie in the lowest 12.3 um of each macro, so

@@ -387,3 +387,11 @@ once global and detailed routing have run.
      - 109 (top_route_14)
      - 0 router
      - 99,248.5 (final with fill)
+   * - top_route_17
+     - the top on the RTL of 5bd2c90 (tracker head stop after 32 quiet cycles) and module_receiver_route_6, from an empty build folder: global placement spread the top-level cells to twice the wire length, detailed placement -801.9 ps with 25,511 buffers, -801.7 ps after the tree; stopped (runs/top_route_17.rst)
+     - -801.7 (4_2_post_cts, SS)
+     - -573,189
+     - -2.3 FF (4_2_post_cts)
+     - not routed
+     - not routed
+     - 59,758.4 (3_3_place_dp, with taps)

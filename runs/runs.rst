@@ -394,4 +394,4 @@ once global and detailed routing have run.
      - -2.3 FF (4_2_post_cts)
      - not routed
      - not routed
-     - 59,758.4 (3_3_place_dp, with taps)
+     - 59,758.4 (3_3_place_dp, design line)

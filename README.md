@@ -10,12 +10,14 @@ The specification is in [doc/](doc/index.rst): the plan with its floorplan and c
 
 ## Status
 
+The tracker's head stop was mended at 5bd2c90 (see RTL freeze). The top is being laid out again on that RTL as top_route_18 (runs/top_route_18.rst), which had been routed clean and was in its ECO stage when this status was written, so it has no final database, sign-off or hand-off views yet. The last finished layout of the top is top_route_16, of commit 8f8e5eb, whose RTL is from before the mend: the figures below, the hand-off views and signoff/pending are of that layout and that RTL, and the sign-off equivalence check of top_route_16's netlist against the current RTL would fail. The first try on the mended RTL, top_route_17, was stopped after its placement spread out, and the top's global placement now stops at an overflow of 0.3 (runs/top_route_17.rst). The partition is unchanged; its rebuild on the new build machine reproduced module_receiver_route_6's final figures.
+
 The RTL changed at e4c6589 (three port faults, see RTL freeze), so both levels were built again from it by `make signoff` in a clean clone whose build folder started empty (module_receiver_route_6 and top_route_14, runs/top_route_14.rst). The top then took the shift clock stage (design review F7) on top_route_14's ECO database: top_route_16 (runs/top_route_16.rst), in a copy of that build folder, where every stage up to the ECO kept its digest.
 
 - `module_receiver` (module_receiver_route_6): SIGNOFF PASS. The partition is signed off. The shift clock stage changes only the top.
 - `salmon_gbx` (top_route_16, the final database after the shift clock stage): not signed off. SIGNOFF OPEN: 28 checks pass, among them drc, lvs, routing, grid, ir (1.54% against 2.0%), crossings, clocks and every function check; only setup is open. Setup misses by 114.5 ps at SS on 94 endpoints (TT +81.2 ps and FF +149.2 ps meet it). Hold is met in both modes at every corner (+5.0 ps at worst, shift at SS), and the register clock slew is met. The miss stands in [signoff/pending](signoff/pending). The first sign-off run of this database read SIGNOFF FAIL only because the pending rows of hold and clock slew from top_route_14 matched nothing; a second run on the same database, with them removed, reads SIGNOFF OPEN.
 - Own checks: 13 of 16 pass. Flat timing in shift meets hold at SS (+11.2 ps, against -86.6 ps on top_route_14) and misses it at FF by 0.6 ps on two top-level paths from the AXI read data registers to their ports; in func it meets hold and misses setup by 114.5 ps at SS. The top's core_clk skew is 111.9 ps at SS against 100 ps (88.5 ps at FF), with an insertion of 503.7 ps against 595 ps. The scan shift simulations of the top and of the partition and the scan func proof pass on the netlists of top_route_16 and module_receiver_route_6, and the four-state simulation of the RTL passes. The floorplan check of the top fails only on the length of its seven core_clk scan chains.
-- The hand-off views (`make views`), the pin orders in doc/pins, the Gray-bus report in doc/ and the top's layout picture are those of top_route_16 on module_receiver_route_6.
+- The hand-off views (`make views`), the pin orders in doc/pins, the Gray-bus report in doc/ and the top's layout picture are those of top_route_16 on module_receiver_route_6, on the RTL before the mend at 5bd2c90.
 
 Release 1.0 (78ef6b6, runs/release_1_0.rst) was built on the RTL before the fix, with the partition signed off and the top at setup -186.7 ps and hold -49.8 ps. The runs that followed it worked on the ECO stage (top_route_11 to top_route_13): placement estimates for the ECO's new nets, no smallest buffers in its slew repair, drive sizing on near-failing paths, the route stage's guides kept for every net that the repair left alone or only resized (design review F9 and F10), and global routes that take critical nets first on layers chosen by resistance (design review F11). top_route_14 carries all of them, and top_route_16 adds the shift clock stage (flow/salmon_gbx/shift_clock.tcl, `make top-shift-clock`): each rxclk mux takes scan_clk from its partition's own core_clk branch, so that the partition's two clock pins share their path, and hold is repaired in shift. The worst setup path ends at a clock gate enable of a flit writer's input copy in module 3, not on the release bus, and was not traced.
 
@@ -23,9 +25,9 @@ Release 1.0 (78ef6b6, runs/release_1_0.rst) was built on the RTL before the fix,
 |---|---|---|---|
 | Throughput (bench_blocks_per_kcycle) | at least 814 | 861 | signoff bench check, both levels, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
 | Latency (bench_latency_cycles) | at most 18 core cycles | 12, also after rx_valid pauses of 1 to 70 rxclk cycles | signoff bench check, both levels, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
-| Bench runs on RTL | all pass | 12 of 12 (make sim on the merged RTL with L2, L4 and O1 built) | make sim |
-| Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 100% and 95%; module_receiver 93.3% and 85% in the release run, 100% and 90% with the overflow and reset cases added after it (survivors in doc/verification.rst) | signoff mutants check, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
-| Coverage of lines and branches | 90% each | salmon_gbx 100% of lines, 99.5% of branches; module_receiver 100% and 100% | signoff coverage check, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589) |
+| Bench runs on RTL | all pass | 12 of 12 on the RTL of 5bd2c90 (the head stop mended), with the enable run's 40 trials of lane enables cleared at full rate | make sim at 61356b5 |
+| Mutants caught | 85% of 30, 70% of 20 more | salmon_gbx 100% and 95%; module_receiver 93.3% and 85% in the release run, 100% and 90% with the overflow and reset cases added after it (survivors in doc/verification.rst) | signoff mutants check, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589); salmon_gbx the same on the RTL of 5bd2c90 in .ci/run at 61356b5 |
+| Coverage of lines and branches | 90% each | salmon_gbx 100% of lines, 99.5% of branches; module_receiver 100% and 100% | signoff coverage check, top_route_14 and module_receiver_route_6 (release clone at 48c79e7, RTL of e4c6589); salmon_gbx the same on the RTL of 5bd2c90 in .ci/run at 61356b5 |
 | Partition size | about 20,000 placed instances by the statement of work, planned at 21,600 cells at synthesis and 31,800 routed with taps | 21,562 cells at synthesis, 31,197 routed with 788 taps, DESKEW_DEPTH 4 | module_receiver_route_4 |
 | Top size | about 15,000 placed instances by the statement of work (95,000 in all), planned at 28,000 cells at synthesis and 53,000 routed with taps | 28,586 cells at synthesis, 48,254 routed with 8,772 taps (39,482 without), 173,042 in all with four partitions | top_route_9 (without the ECO) |
 | Partition utilization | 58% | 57.9% at the start, 71.5% routed | own check targets, module_receiver_route_5, release 1.0 (78ef6b6) |
@@ -57,6 +59,8 @@ Three faults seen at the ports were mended under the freeze at e4c6589. Each has
 - A restart of the request scan moves both of its stages to the head's group, so the requests of one group leave in consecutive cycles.
 
 The partition was laid out again from that RTL and signed off (module_receiver_route_6, SIGNOFF PASS). The top's layout on it is top_route_14, with the shift clock stage top_route_16.
+
+A fourth fault was mended under the freeze at 5bd2c90. The tracker's head stopped in the first cycle with no module enabled and nothing held, even while flits were being checked, a release was decided, or flits were still to arrive before status_aligned fell. The release then still took place, a later flit set the head behind numbers already released, and those numbers left again as erasures, while flits held under the old head were lost. The head now stops only after 32 consecutive cycles with nothing held, presented, released or decided. The enable run's phase with the lane enables cleared at full rate fails on the RTL before it (61356b5). The tracker lies in the top only, so the partition does not change.
 
 ## Tools
 

@@ -136,7 +136,7 @@ Second review
      - With every module disabled and nothing held, no turn begins and the head stays put. After re-enabling, the numbers have moved on by the time spent disabled (about 2,900 after 3 us), land in the behind class and are dropped until core reset.
      - serious
      - When no module is enabled and for 32 core cycles nothing is held, checked or released, the head stops and becomes unsynchronized, and the first accepted flit after an enable sets it again.
-     - bench run enable (all modules disabled for 5 us)
+     - bench run enable (all modules disabled for 5 us, and every lane enable cleared at full rate in 40 trials)
      - Built. Bench run passes
    * - C5
      - reset_sync asserted its output asynchronously into logic with synchronous reset. A reset near a clock edge then reached some flops of a pipeline a cycle before others and its path could not be timed, so a reset in mid-traffic could leave a valid bit beside a cleared pointer.

@@ -30,10 +30,16 @@ The global route of the balance stage ended with an overflow of 212 and the
 final global route with 269 (109 on top_route_14). The detailed route was
 clean after its sixth pass all the same.
 
+The ECO's repair balanced core_clk to 365.4 to 490.5 ps at SS (spread
+125.1 ps) and 230.2 to 332.9 ps at FF, and gave setup -96.2 ps at SS on 69
+endpoints (TNS -8,359 to -3,084 ps) and hold +5.9 ps at FF. On top_route_14 it had
+given a spread of 110.0 ps, setup -134.5 ps on 80 endpoints and hold +7.3 ps. 54,142 signal
+nets and 176 clock nets kept the route stage's guides, and 56,595 nets are
+routed again.
+
 State
 -----
 
-The ECO stage (6_1_eco) started at 18:37 on the routed, filled and
-extracted database. The ECO, the shift clock stage, the final database,
-sign-off, the own checks and the hand-off views had not run when this
-record was written.
+The ECO's route was running when this record was written. Its result, the
+shift clock stage, the final database, sign-off, the own checks and the
+hand-off views are still to come.

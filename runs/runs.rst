@@ -396,7 +396,7 @@ once global and detailed routing have run.
      - not routed
      - 59,758.4 (3_3_place_dp, design line)
    * - top_route_18
-     - the top on the RTL of 5bd2c90 and module_receiver_route_6 with the global placement stopped at an overflow of 0.3 (48819ba): detailed placement +7.1 ps, global route stage -55.0 ps at SS with overflow 269, detailed route clean in 1 h 01 min, routed and extracted -88.3 ps at SS and -23.6 ps hold at FF; ECO not finished when recorded (runs/top_route_18.rst)
+     - the top on the RTL of 5bd2c90 and module_receiver_route_6 with the global placement stopped at an overflow of 0.3 (48819ba): detailed placement +7.1 ps, global route stage -55.0 ps at SS with overflow 269, detailed route clean in 1 h 01 min, routed and extracted -88.3 ps at SS and -23.6 ps hold at FF; the ECO's repair -96.2 ps on 69 endpoints and hold +5.9 ps, its route clean in 1 h 25 min; shift clock stage not finished when recorded (runs/top_route_18.rst)
      - -88.3 (routed and extracted, SS)
      - -8,359
      - -23.6 FF (routed and extracted)

@@ -40,6 +40,8 @@ routed again.
 State
 -----
 
-The ECO's route was running when this record was written. Its result, the
-shift clock stage, the final database, sign-off, the own checks and the
+The ECO's route ended clean after its twentieth pass, in 1 h 25 min
+(28.5 GB peak), and the ECO's database was extracted. The shift clock stage
+(6_2_shift) was running when this record was written. The final database,
+the timing of the ECO's routed database, sign-off, the own checks and the
 hand-off views are still to come.

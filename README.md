@@ -10,7 +10,7 @@ The specification is in [doc/](doc/index.rst): the plan with its floorplan and c
 
 ## Status
 
-The tracker's head stop was mended at 5bd2c90 (see RTL freeze). The top is being laid out again on that RTL as top_route_18 (runs/top_route_18.rst), which had been routed clean and was in its ECO stage when this status was written, so it has no final database, sign-off or hand-off views yet. The last finished layout of the top is top_route_16, of commit 8f8e5eb, whose RTL is from before the mend: the figures below, the hand-off views and signoff/pending are of that layout and that RTL, and the sign-off equivalence check of top_route_16's netlist against the current RTL would fail. The first try on the mended RTL, top_route_17, was stopped after its placement spread out, and the top's global placement now stops at an overflow of 0.3 (runs/top_route_17.rst). The partition is unchanged; its rebuild on the new build machine reproduced module_receiver_route_6's final figures.
+The tracker's head stop was mended at 5bd2c90 (see RTL freeze). The top is being laid out again on that RTL as top_route_18 (runs/top_route_18.rst), whose ECO's route had ended clean and which was in its shift clock stage when this status was written, so it has no final database, sign-off or hand-off views yet. The last finished layout of the top is top_route_16, of commit 8f8e5eb, whose RTL is from before the mend: the figures below, the hand-off views and signoff/pending are of that layout and that RTL, and the sign-off equivalence check of top_route_16's netlist against the current RTL would fail. The first try on the mended RTL, top_route_17, was stopped after its placement spread out, and the top's global placement now stops at an overflow of 0.3 (runs/top_route_17.rst). The partition is unchanged; its rebuild on the new build machine reproduced module_receiver_route_6's final figures.
 
 The RTL changed at e4c6589 (three port faults, see RTL freeze), so both levels were built again from it by `make signoff` in a clean clone whose build folder started empty (module_receiver_route_6 and top_route_14, runs/top_route_14.rst). The top then took the shift clock stage (design review F7) on top_route_14's ECO database: top_route_16 (runs/top_route_16.rst), in a copy of that build folder, where every stage up to the ECO kept its digest.
 
